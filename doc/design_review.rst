@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R17. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The divider's first ``clk_ctrl`` edge falls on an even or an odd core edge, and no pin tells the processor which. In the wrong phase a bus output arrives about 3.2 ns after the processor's edge.
+     - high
+     - ``clk_ctrl`` is forwarded on ``clk_ctrl_out`` as a generated clock on the port, and the bus and ``irq`` budgets count from it.
+     - sign-off timing of the bus ports in ``func`` at both corners
+   * - R2
+     - A Newton reciprocal square root seeded from a stored value stays at zero from a zero seed, and converges to the negative root from a seed above 1.73 times the true value, as when a channel moves to a much farther satellite.
+     - high
+     - Every root is seeded from its argument alone (leading-zero count and a 16-entry table, error below 2^-5) and takes exactly three iterations.
+     - model tests of the seed bound and of the shortest and longest ranges; bench run ``test=rsqrt``
+   * - R3
+     - A processor write of a 64-bit word lands half before and half during the engine's read-modify-write of it, and the stored value tears.
+     - high
+     - RAM accesses to the engine's RAMs wait until the load while an update runs. Writes to the active gain bank get SLVERR.
+     - bench run ``test=overlap``
+   * - R4
+     - A core register holding bus read data for one core cycle is missed when that cycle is not a ``clk_ctrl`` edge, and a bus strobe seen for two core cycles clears an event twice.
+     - medium
+     - The divider's toggle is the core domain's phase signal. Core-to-control values are held to the next ``clk_ctrl`` edge, and control-to-core strobes act in one core cycle.
+     - bench run ``test=phase``
+   * - R5
+     - A disabled channel gives 0/0, and a channel without signal gives an unbounded frequency quotient that moves the shared states.
+     - medium
+     - Both quotients are bounded to plus and minus one, with defined results for zero denominators, and a per-channel valid bit forces an unready channel's residuals to 0.
+     - model divider tests; bench run ``test=discriminator``
+   * - R6
+     - A bus reset edge inside the setup window partly clears a command to a core register, and a core reset after a read handshake leaves the master without a response.
+     - medium
+     - Each reset clears its own domain only, command registers clear synchronously, and a transfer cut by ``rst_n`` completes with SLVERR.
+     - bench run ``test=resets``
+   * - R7
+     - BIST takes the RAMs during an update without the macros' guard cycle around ``A_BIST_EN``, and the engine computes from test data.
+     - medium
+     - BIST is a third owner in the wrappers, starts only between updates, has the guard cycles, and makes ticks overruns and RAM accesses SLVERR while it runs.
+     - bench run ``test=bist``
+   * - R8
+     - Shifting a 0 through a reset synchronizer's scan flip-flop clears its whole domain during shift.
+     - medium
+     - In ``test_mode`` the resets come from ``rst_n`` directly, held high in shift.
+     - scan shift simulation
+   * - R9
+     - With regions taken from the macro positions the channel bank's region is over 80% dense after repair and the engine's about 20%.
+     - medium
+     - Regions are sized from their own cells.
+     - floorplan check in CI and the first placement's density picture
+   * - R10
+     - A PRN or code phase change takes effect mid-interval, so one interval is correlated with two codes.
+     - medium
+     - Channel configuration goes through shadow registers taken at the next tick.
+     - bench run ``test=config``
+   * - R11
+     - About 1,000 register-driven SRAM inputs need up to 1.05 ns of hold at the slow corner.
+     - low
+     - Delay cells beside each macro, counted in the area.
+     - sign-off hold at both corners
+   * - R12
+     - An early SRAM clock tap of over 0.6 ns would break the skew target.
+     - low
+     - The SRAM clock pins stay on the balanced tree.
+     - the project's insertion delay and skew measurement, macro pins included
+   * - R13
+     - The mapper steers each channel by range rate and drift only. A replica that lags its signal by 30 m reports 30 m at every tick, the filter moves the clock bias by K times 30 m each tick, and no replica ever moves.
+     - high
+     - Each channel's replica range is integrated from the code words applied, and (predicted range - replica range) / tick length is added to the range rate used for the code word.
+     - model test of the closed loop with a 30 m lag; bench run ``test=workload``
+   * - R14
+     - A navigation data bit change reverses the prompt, so dot is near -1 and the rule "dot greater than the magnitude of cross" returns the wrong full-scale sign about 25 times in 1,000 ticks.
+     - high
+     - When dot is negative, cross and dot are both negated before the rule.
+     - model divider test with a reversed prompt; bench run ``test=discriminator``
+   * - R15
+     - An asynchronous assertion of ``rst_n`` clears core response registers and SRAM address registers between clock edges while the bus slave and the macros sample them.
+     - medium
+     - ``rst_n`` is asserted as well as released through its synchronizer on ``clk_core``.
+     - bench run ``test=resets``; sign-off recovery and removal checks
+   * - R16
+     - One staging register serves reads and writes of 64-bit words, so a handler that reads between the halves of a write joins its read data to the written word.
+     - medium
+     - Separate read and write staging registers, each tagged with its word, and SLVERR on a high half without a matching tag.
+     - bench run ``test=registers``
+   * - R17
+     - With both resets low the divider stops, so command registers that clear on ``clk_ctrl`` keep a random strobe, which acts when the resets are released.
+     - medium
+     - The divider has its own synchronizer, and both domain resets stay asserted for 4 core cycles after it restarts.
+     - bench run ``test=resets``

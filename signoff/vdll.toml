@@ -1,0 +1,33 @@
+include = "signoff/vdll.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/vdll/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/vdll/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/vdll/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdll_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdll_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "outside resets, asserted and released through two-stage synchronizers on clk_core"
