@@ -85,7 +85,7 @@ For each sample taken while the channel is enabled, with I and Q its values:
      - -2
      - -1
 
-The largest term is 12, so 34,375 samples cannot overflow a 20-bit accumulator.
+The largest term is 9 (3 times 2 plus 3 times 1), so 34,375 samples cannot overflow a 20-bit accumulator.
 
 A half-chip step does, in order:
 
@@ -323,3 +323,40 @@ Rate bus and load
 -----------------
 
 A ``WRB`` to destination 4 or 5 writes a channel's pending word over the rate bus. ``LOAD`` passes through a register at the centre of the channel bank and a register in each channel, and every channel copies its pending words to its active ones in the same cycle. Samples taken from cycle T + U on use the new words.
+
+Channel bank timing
+-------------------
+
+The channel bank is driven by the port registers, so a sample or tick sampled at the pins in cycle T is at the bank's inputs in cycle T + 1. It passes one register at the centre of the bank and one in each channel, and every channel sees it in the same cycle. A sample is mixed in the next cycle, and then updates the NCOs and the early accumulators, the prompt accumulators and the late accumulators in three successive cycles. A sample that arrives with a tick waits one cycle, so that it is mixed after the configuration has been taken. This schedule relies on samples being at least 4 cycles apart.
+
+``load`` passes one register at the centre and one in each channel before the active words are written. A rate word reaches its pending register one cycle after ``rate_write``.
+
+The table gives the cycle in which each register is written, that is the cycle ending on the clock edge that writes it, for a sample or tick sampled in cycle T and a load or rate write presented to the bank in cycle L or W.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - NCOs and early accumulators take a sample
+     - T + 4, or T + 5 for a sample that arrives with a tick
+   * - prompt and late accumulators take a sample
+     - T + 5 and T + 6, or T + 6 and T + 7
+   * - ``CH_STATUS`` snapshot, configuration taken, ages and ``VALID``
+     - T + 4
+   * - early, prompt and late accumulators copied to the dump registers
+     - T + 5, T + 6 and T + 7
+   * - last ``config_write`` taken at this tick
+     - T + 3
+   * - first ``dump_write``, word k of 6N
+     - T + 7, then T + 7 + k
+   * - ``dump_done``
+     - T + 6N + 7
+   * - active words written
+     - L + 2
+   * - pending word written
+     - W + 1
+
+The program therefore starts in the cycle after ``dump_done``. Active words written in cycle L + 2 are first used by a sample that updates the NCOs in cycle L + 3, which is a sample taken at the pins in cycle L - 1 or later. The engine's ``load`` is high in the cycle after ``LOAD`` issues, so four registers between the engine and the bank make the new words apply from cycle T + U, as the program timing above requires. A rate word written in cycle W is copied by a load presented in cycle W or later.
+
+A configuration write presented in cycle T + 4, the cycle in which the channels end their interval, or later is taken at the following tick. A channel whose configuration was already pending is still taken at this tick, with the values it held before that write.

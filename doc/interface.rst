@@ -171,7 +171,7 @@ Resets
 
 Both resets are asserted and released synchronously to ``clk_core``: each passes through a two-stage synchronizer on ``clk_core`` for its assertion as well as its release, so a domain's registers change only just after a core edge. The divider has its own synchronizer and is held only while both synchronized resets are asserted. When the divider restarts, both domain resets stay asserted for a further 4 core cycles, so that every control-domain register sees two ``clk_ctrl`` edges in reset before either domain leaves it.
 
-While the core domain is in reset the slave accepts no transfer (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low) and ignores samples and ticks. A transfer accepted before ``rst_n`` is asserted completes with SLVERR. While the bus is in reset its outputs are low. A command already passed to the core domain before ``s_axi_aresetn`` is asserted is performed there, and its response is dropped.
+While the core domain is in reset the slave accepts no transfer (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low) and ignores samples and ticks. A transfer that the core domain has not yet performed when ``rst_n`` is asserted completes with SLVERR and has no effect. One already performed completes with its own response. While the bus is in reset its outputs are low. A command already passed to the core domain before ``s_axi_aresetn`` is asserted is performed there, and its response is dropped.
 
 In ``test_mode`` both domain resets come straight from ``rst_n``, bypassing the synchronizers, and ``rst_n`` is held high during shift.
 
@@ -264,7 +264,7 @@ Channel c (0 to ``NUM_CHANNELS`` - 1) has three registers at 0x0100 + 16c. An ac
      - 0
      - [9:0] chip count, [10] half-chip bit, [20:11] code phase [31:22], all as captured at the last tick; [24] ``VALID``; [25] ``PENDING``
 
-``CH_CONFIG`` and ``CH_CODE_INIT`` are shadow registers. A write to either sets ``PENDING``. At the next tick the channel takes both, and ``PENDING`` clears. A write performed in the tick's own cycle is taken at the following tick. A channel whose ``PRN`` lies outside 1 to 32 behaves as disabled.
+``CH_CONFIG`` and ``CH_CODE_INIT`` are shadow registers. A write to either sets ``PENDING``. At the next tick the channel takes both, and ``PENDING`` clears. A write that reaches the channel bank in the cycle in which the channels end their interval, or later, is taken at the following tick. The bus path adds a few core cycles, so a write completed on the bus within 8 core cycles of a tick may be taken at either tick, and software keeps such writes away from the tick. A channel whose ``PRN`` lies outside 1 to 32 behaves as disabled.
 
 Memory windows
 --------------
@@ -305,9 +305,9 @@ The engine reads bits [47:0] of a 64-bit word as a two's complement value and wr
 A 64-bit word is written through a write staging register and read through a separate read staging register. Each holds 32 bits and a tag, which is the word's RAM and address, and a tag valid bit.
 
 - A low-half write stores the data and tag and sets the write tag valid. The RAM is not written.
-- A high-half write whose address matches a valid write tag writes the whole word to the RAM once, and clears the write tag valid. Without a match it gets SLVERR and writes nothing.
+- A high-half write whose address matches a valid write tag writes the whole word to the RAM once, and clears the write tag valid. Without a match it gets SLVERR, writes nothing and leaves the tag as it was.
 - A low-half read reads the whole word from the RAM once, returns the low half, stores the high half and tag, and sets the read tag valid.
-- A high-half read whose address matches a valid read tag returns the staged high half and clears the read tag valid. Without a match it gets SLVERR.
+- A high-half read whose address matches a valid read tag returns the staged high half and clears the read tag valid. Without a match it gets SLVERR and leaves the tag as it was.
 
 Reads never disturb the write staging register, and writes never disturb the read one, so an interrupt handler can read between the two halves of a write.
 
@@ -336,7 +336,7 @@ The engine has priority at each RAM's single port, and the memory BIST is a thir
      - served
      - SLVERR
 
-A waiting access is held in the slave, so its wait is at most the update length, and its outcome never depends on the engine's free cycles. A write to the gain bank in the cycle of a bank switch is judged against the bank active before the tick.
+A waiting access is held in the slave, so its wait is at most the update length, and its outcome never depends on the engine's free cycles. A write to the gain bank in the cycle of a bank switch is judged against the bank active before the tick. If that bank has just become the active one, the write then waits until the load like any access to the active bank during an update.
 
 Memory BIST
 -----------

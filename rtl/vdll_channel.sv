@@ -13,7 +13,8 @@ module vdll_channel (
   input  logic [31:0]      pending_code_word,
   input  logic [31:0]      pending_carrier_word,
   input  logic             load,
-  output logic [5:0][19:0] dump_words,
+  input  logic [2:0]       dump_select,
+  output logic [19:0]      dump_word,
   output logic [20:0]      status,
   output logic             enabled
 );
@@ -25,10 +26,17 @@ module vdll_channel (
   logic              local_load;
   logic              deferred;
   logic              mix;
-  logic              sample_mixed;
+  logic              mixed;
   logic              interval_end;
+  logic              add_early;
+  logic              add_prompt;
+  logic              add_late;
+  logic              clear_early;
+  logic              clear_prompt;
+  logic              clear_late;
+  logic [2:0]        add;
+  logic [2:0]        clear;
   logic              take;
-  logic              strobe;
   logic [4:0]        active_prn;
   logic [31:0]       code_word;
   logic [31:0]       carrier_word;
@@ -57,16 +65,19 @@ module vdll_channel (
   logic signed [2:0] sine;
   logic [4:0]        mixed_i;
   logic [4:0]        mixed_q;
-  logic [2:0]        taps;
+  logic [2:0]        signs;
+  logic              sign;
   logic [19:0]       wide_i;
   logic [19:0]       wide_q;
-  logic [5:0][19:0]  terms;
+  logic [19:0]       base_i;
+  logic [19:0]       base_q;
+  logic [19:0]       sum_i;
+  logic [19:0]       sum_q;
   logic [5:0][19:0]  correlation;
-  logic [5:0][19:0]  correlation_next;
+  logic [5:0][19:0]  dump_words;
   logic              mix_clk;
   logic              nco_clk;
-  logic              correlation_clk;
-  logic              dump_clk;
+  logic              status_clk;
   logic              config_clk;
   logic              word_clk;
 
@@ -98,24 +109,37 @@ module vdll_channel (
     local_q <= sample_q;
   end
 
-  // mixing, then accumulate and step in the next cycle
+  // mixing, then one tap a cycle, early with the NCOs, prompt, late
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       deferred <= 1'b0;
-      sample_mixed <= 1'b0;
+      mixed <= 1'b0;
       interval_end <= 1'b0;
+      add_prompt <= 1'b0;
+      add_late <= 1'b0;
+      clear_early <= 1'b0;
+      clear_prompt <= 1'b0;
+      clear_late <= 1'b0;
     end else begin
       deferred <= local_valid & local_tick;
-      sample_mixed <= mix;
+      mixed <= mix;
       interval_end <= local_tick;
+      add_prompt <= add_early;
+      add_late <= add_prompt;
+      clear_early <= interval_end;
+      clear_prompt <= clear_early;
+      clear_late <= clear_prompt;
     end
   end
 
-  // the tick acts one cycle after local_tick, and a sample that came with it is mixed in that
-  // cycle with the phase forced to the value the configuration is about to load
+  // The tick acts one cycle after local_tick, and a sample that came with it is mixed in that
+  // cycle with the phase and taps forced to the values the configuration is about to load.
+  // Each tap's accumulators start the new interval in the slot that follows its last old sample.
   assign mix = (local_valid & ~local_tick) | deferred;
   assign take = interval_end & pending;
-  assign strobe = sample_mixed & enabled;
+  assign add_early = mixed & enabled;
+  assign add = {add_late, add_prompt, add_early};
+  assign clear = {clear_late, clear_prompt, clear_early};
 
   // active configuration
   vdll_clock_gate u_config_gate (
@@ -165,7 +189,7 @@ module vdll_channel (
 
   vdll_clock_gate u_nco_gate (
     .clk         (clk),
-    .enable      (strobe | take),
+    .enable      (add_early | take),
     .test_enable (scan_en),
     .gated_clk   (nco_clk)
   );
@@ -207,7 +231,7 @@ module vdll_channel (
     .g1_init    (code_init[19:10]),
     .g2_init    (code_init[29:20]),
     .prn        (active_prn),
-    .advance    (strobe & code_overflow),
+    .advance    (add_early & code_overflow),
     .early      (early),
     .prompt     (prompt),
     .late       (late),
@@ -239,53 +263,96 @@ module vdll_channel (
   always_ff @(posedge mix_clk) begin
     mixed_i <= product(local_i, cosine) + product(local_q, sine);
     mixed_q <= product(local_q, cosine) - product(local_i, sine);
+    signs <= take ? 3'd0 : {late, prompt, early};
   end
 
-  // correlators, IE QE IP QP IL QL
-  assign taps = {late, prompt, early};
-
+  // correlators, IE QE IP QP IL QL, with one adder each for I and Q
   assign wide_i = {{15{mixed_i[4]}}, mixed_i};
   assign wide_q = {{15{mixed_q[4]}}, mixed_q};
 
   always_comb begin
+    base_i = '0;
+    base_q = '0;
+    sign = 1'b0;
     for (int t = 0; t < 3; t++) begin
-      terms[2 * t] = taps[t] ? -wide_i : wide_i;
-      terms[2 * t + 1] = taps[t] ? -wide_q : wide_q;
+      if (add[t]) begin
+        sign = signs[t];
+        if (!clear[t]) begin
+          base_i = correlation[2 * t];
+          base_q = correlation[2 * t + 1];
+        end
+      end
     end
-    for (int w = 0; w < 6; w++) begin
-      correlation_next[w] = interval_end ? '0 : correlation[w] + terms[w];
-    end
+    sum_i = base_i + (sign ? -wide_i : wide_i);
+    sum_q = base_q + (sign ? -wide_q : wide_q);
   end
 
-  vdll_clock_gate u_correlation_gate (
-    .clk         (clk),
-    .enable      (strobe | interval_end),
-    .test_enable (scan_en),
-    .gated_clk   (correlation_clk)
-  );
+  for (genvar t = 0; t < 3; t++) begin : g_tap
+    logic [19:0] accumulator_i;
+    logic [19:0] accumulator_q;
+    logic [19:0] dump_i;
+    logic [19:0] dump_q;
+    logic        correlation_clk;
+    logic        dump_clk;
 
-  always_ff @(posedge correlation_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      correlation <= '0;
-    end else begin
-      correlation <= correlation_next;
+    vdll_clock_gate u_correlation_gate (
+      .clk         (clk),
+      .enable      (add[t] | clear[t]),
+      .test_enable (scan_en),
+      .gated_clk   (correlation_clk)
+    );
+
+    always_ff @(posedge correlation_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulator_i <= '0;
+        accumulator_q <= '0;
+      end else if (add[t]) begin
+        accumulator_i <= sum_i;
+        accumulator_q <= sum_q;
+      end else begin
+        accumulator_i <= '0;
+        accumulator_q <= '0;
+      end
     end
+
+    // dump registers
+    vdll_clock_gate u_dump_gate (
+      .clk         (clk),
+      .enable      (clear[t]),
+      .test_enable (scan_en),
+      .gated_clk   (dump_clk)
+    );
+
+    always_ff @(posedge dump_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dump_i <= '0;
+        dump_q <= '0;
+      end else begin
+        dump_i <= accumulator_i;
+        dump_q <= accumulator_q;
+      end
+    end
+
+    assign correlation[2 * t] = accumulator_i;
+    assign correlation[2 * t + 1] = accumulator_q;
+    assign dump_words[2 * t] = dump_i;
+    assign dump_words[2 * t + 1] = dump_q;
   end
 
-  // dump registers and status snapshot
-  vdll_clock_gate u_dump_gate (
+  assign dump_word = dump_words[dump_select];
+
+  // status snapshot
+  vdll_clock_gate u_status_gate (
     .clk         (clk),
     .enable      (interval_end),
     .test_enable (scan_en),
-    .gated_clk   (dump_clk)
+    .gated_clk   (status_clk)
   );
 
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dump_words <= '0;
       status <= '0;
     end else begin
-      dump_words <= correlation;
       status <= {code_top, half_chip, chip_count};
     end
   end

@@ -1,5 +1,5 @@
 module vdll_channel_bank #(
-  parameter int NUM_CHANNELS = 10
+  parameter int NUM_CHANNELS = 8
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -39,6 +39,7 @@ module vdll_channel_bank #(
   logic             local_dump;
   logic             interval_end;
   logic             interval_dump;
+  logic             dump_start;
   logic             sample_clk;
   logic             rate_clk;
   logic             rate_write_held;
@@ -47,12 +48,12 @@ module vdll_channel_bank #(
   logic [31:0]      rate_data_held;
   logic             dump_active;
   logic [3:0]       dump_channel;
-  logic [2:0]       dump_word;
+  logic [2:0]       dump_select;
   logic [19:0]      dump_value;
   logic [31:0]      read_selected;
 
-  logic [2:0][31:0] register_words [NUM_CHANNELS];
-  logic [5:0][19:0] dump_words [NUM_CHANNELS];
+  logic [3:0][31:0] channel_words [16];
+  logic [19:0]      dump_words [NUM_CHANNELS];
 
   // centre stage of the sample, tick and load trees, and the channels' tick timing
   vdll_clock_gate u_sample_gate (
@@ -77,6 +78,7 @@ module vdll_channel_bank #(
       local_dump <= 1'b0;
       interval_end <= 1'b0;
       interval_dump <= 1'b0;
+      dump_start <= 1'b0;
     end else begin
       centre_valid <= sample_valid;
       centre_tick <= tick;
@@ -86,6 +88,7 @@ module vdll_channel_bank #(
       local_dump <= centre_dump;
       interval_end <= local_tick;
       interval_dump <= local_dump;
+      dump_start <= interval_dump;
     end
   end
 
@@ -236,25 +239,24 @@ module vdll_channel_bank #(
       .pending_code_word    (pending_code_word),
       .pending_carrier_word (pending_carrier_word),
       .load                 (centre_load),
-      .dump_words           (dump_words[c]),
+      .dump_select          (dump_select),
+      .dump_word            (dump_words[c]),
       .status               (status),
       .enabled              (enabled)
     );
 
-    assign register_words[c][0] = {23'd0, config_enable, 2'd0, config_prn};
-    assign register_words[c][1] = {2'd0, code_init};
-    assign register_words[c][2] = {6'd0, pending, channel_valid[c], 3'd0, status};
+    assign channel_words[c][0] = {23'd0, config_enable, 2'd0, config_prn};
+    assign channel_words[c][1] = {2'd0, code_init};
+    assign channel_words[c][2] = {6'd0, pending, channel_valid[c], 3'd0, status};
+    assign channel_words[c][3] = '0;
+  end
+
+  for (genvar c = NUM_CHANNELS; c < 16; c++) begin : g_absent
+    assign channel_words[c] = '0;
   end
 
   // register read
-  always_comb begin
-    read_selected = '0;
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (read_channel == 4'(c) && read_register != 2'd3) begin
-        read_selected = register_words[c][read_register];
-      end
-    end
-  end
+  assign read_selected = channel_words[read_channel][read_register];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,26 +266,27 @@ module vdll_channel_bank #(
     end
   end
 
-  // dump sequencer, channel by channel, IE QE IP QP IL QL
+  // dump sequencer, channel by channel, IE QE IP QP IL QL, from the cycle in which the early
+  // dump registers hold the interval
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_active <= 1'b0;
       dump_channel <= '0;
-      dump_word <= '0;
-    end else if (interval_dump) begin
+      dump_select <= '0;
+    end else if (dump_start) begin
       dump_active <= 1'b1;
       dump_channel <= '0;
-      dump_word <= '0;
+      dump_select <= '0;
     end else if (dump_active) begin
-      if (dump_word == 3'd5) begin
-        dump_word <= '0;
+      if (dump_select == 3'd5) begin
+        dump_select <= '0;
         if (dump_channel == 4'(NUM_CHANNELS - 1)) begin
           dump_active <= 1'b0;
         end else begin
           dump_channel <= dump_channel + 4'd1;
         end
       end else begin
-        dump_word <= dump_word + 3'd1;
+        dump_select <= dump_select + 3'd1;
       end
     end
   end
@@ -297,8 +300,8 @@ module vdll_channel_bank #(
     end else begin
       dump_write <= dump_active;
       dump_done <= dump_write & ~dump_active;
-      dump_address <= {dump_channel, dump_word};
-      dump_value <= dump_words[dump_channel][dump_word];
+      dump_address <= {dump_channel, dump_select};
+      dump_value <= dump_words[dump_channel];
     end
   end
 

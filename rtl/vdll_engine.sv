@@ -1,5 +1,5 @@
 module vdll_engine #(
-  parameter int NUM_CHANNELS = 10
+  parameter int NUM_CHANNELS = 8
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -37,7 +37,8 @@ module vdll_mem_bist (
 
   logic two_operations;
   logic descending;
-  logic element_read;
+  logic read_value;
+  logic write_value;
   logic operation_read;
   logic operation_value;
   logic last_operation;
@@ -46,12 +47,13 @@ module vdll_mem_bist (
   logic [7:0] first_address;
   logic [4:0] mismatch;
 
-  // March C-: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
+  // March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   assign two_operations = (element != 3'd0) && (element != 3'd5);
   assign descending = (element == 3'd3) || (element == 3'd4);
-  assign element_read = (element == 3'd2) || (element == 3'd4);
+  assign read_value = (element == 3'd2) || (element == 3'd4);
+  assign write_value = (element == 3'd1) || (element == 3'd3);
   assign operation_read = (element == 3'd5) || (two_operations && !second_operation);
-  assign operation_value = operation_read ? element_read : ((element == 3'd1) || (element == 3'd3));
+  assign operation_value = operation_read ? read_value : write_value;
   assign last_operation = !two_operations || second_operation;
   assign last_address = descending ? (address == 8'd0) : (address == 8'd255);
   assign next_element = element + 3'd1;

@@ -1,5 +1,5 @@
 module vdll_regfile #(
-  parameter int NUM_CHANNELS = 10
+  parameter int NUM_CHANNELS = 8
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -106,7 +106,8 @@ module vdll_regfile #(
   assign command_strobe = command_valid & phase & (state == STATE_IDLE);
   assign bus_active = (state != STATE_IDLE) | command_strobe;
 
-  // address decode, registered; the slave holds the address for the whole transfer
+  // The address decode is registered. The slave holds the address until the response,
+  // so the decode is settled by the time the strobe acts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       target_register <= 1'b0;
@@ -170,7 +171,7 @@ module vdll_regfile #(
   assign read_channel = command_address[7:4];
   assign read_register = command_address[3:2];
 
-  // interrupt status, where an event wins over a clear in the same cycle
+  // interrupt status, an event wins over a clear in the same cycle
   assign irq_clear = ((state == STATE_DECODE) && target_register && command_write && (command_address[4:2] == 3'd3))
                    ? command_data[1:0] : 2'd0;
 

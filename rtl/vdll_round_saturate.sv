@@ -34,7 +34,7 @@ module vdll_round_saturate (
 
   // arithmetic shift, the guard bit falls out at the bottom
   assign extended = {accumulator, 1'b0};
-  assign shifted = $signed(extended) >>> shift;
+  assign shifted = signed'(extended) >>> shift;
 
   for (genvar position = 0; position < 71; position++) begin : sticky_mask
     assign below_guard[position] = shift > 7'(position + 1);

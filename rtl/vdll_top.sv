@@ -1,5 +1,5 @@
 module vdll_top #(
-  parameter int NUM_CHANNELS = 10
+  parameter int NUM_CHANNELS = 8
 ) (
   input  logic clk_core,
   input  logic rst_n,
@@ -36,8 +36,8 @@ module vdll_top #(
   output logic [4:0] bist_fail
 );
 
-  // the load reaches the channels' active words this many cycles later than without delay,
-  // so that samples taken from LOAD issue + 4 on use the new words
+  // The engine's load is delayed so that the channels step with the new rate words from the
+  // sample taken in cycle LOAD issue + 4 on, as the update timing requires.
   localparam int LOAD_DELAY = 4;
 
   logic clk_ctrl;

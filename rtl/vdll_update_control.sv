@@ -1,5 +1,5 @@
 module vdll_update_control #(
-  parameter int NUM_CHANNELS = 10
+  parameter int NUM_CHANNELS = 8
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -80,7 +80,6 @@ module vdll_update_control #(
   logic [15:0] update_counter;
   logic [1:0] load_delay;
   logic dump_hold;
-  logic data_hold;
   logic bist_previous;
   logic bist_request;
   logic bist_rising;
@@ -169,17 +168,16 @@ module vdll_update_control #(
 
   // Bus accesses wait while the engine or the dump owns a RAM. LOAD carries the sync
   // flag, so the engine's last RAM write has landed before the load.
-  assign data_hold = update_busy;
-  assign ram_hold[0] = data_hold & !gain_bank;
-  assign ram_hold[1] = data_hold & gain_bank;
-  assign ram_hold[2] = data_hold;
-  assign ram_hold[3] = data_hold;
-  assign ram_hold[4] = data_hold | dump_hold;
+  assign ram_hold[0] = update_busy & !gain_bank;
+  assign ram_hold[1] = update_busy & gain_bank;
+  assign ram_hold[2] = update_busy;
+  assign ram_hold[3] = update_busy;
+  assign ram_hold[4] = update_busy | dump_hold;
 
-  // memory BIST only between updates, dumps and bus accesses; a tick meanwhile is an overrun
+  // memory BIST starts between updates, dumps and bus accesses, and a tick while it waits is an overrun
   assign bist_rising = bist_level & !bist_previous & !bist_busy;
   assign bist_wanted = bist_request | bist_rising;
-  assign bist_start = bist_wanted & !data_hold & !dump_hold & !bus_active;
+  assign bist_start = bist_wanted & !update_busy & !dump_hold & !bus_active;
   assign bist_pending = bist_wanted;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,7 +190,7 @@ module vdll_update_control #(
     end
   end
 
-  // engine ports have priority; the bus only uses a RAM that the engine leaves alone
+  // the engine has priority, and the bus only uses a RAM that the engine leaves alone
   assign engine_gain0 = engine_gain_enable & !gain_bank;
   assign engine_gain1 = engine_gain_enable & gain_bank;
 
