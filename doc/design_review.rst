@@ -26,12 +26,12 @@ The plan was reviewed against the requirements before any design work, by workin
      - A processor write of a 64-bit word lands half before and half during the engine's read-modify-write of it, and the stored value tears.
      - high
      - RAM accesses to the engine's RAMs wait until the load while an update runs. Writes to the active gain bank get SLVERR.
-     - bench run ``test=overlap``
+     - bench run ``test=engine_access``
    * - R4
      - A core register holding bus read data for one core cycle is missed when that cycle is not a ``clk_ctrl`` edge, and a bus strobe seen for two core cycles clears an event twice.
      - medium
      - The divider's toggle is the core domain's phase signal. Core-to-control values are held to the next ``clk_ctrl`` edge, and control-to-core strobes act in one core cycle.
-     - bench run ``test=phase``
+     - bench run ``test=engine_access`` (accesses and clears at both ``clk_ctrl`` phases)
    * - R5
      - A disabled channel gives 0/0, and a channel without signal gives an unbounded frequency quotient that moves the shared states.
      - medium
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - A bus reset edge inside the setup window partly clears a command to a core register, and a core reset after a read handshake leaves the master without a response.
      - medium
      - Each reset clears its own domain only, command registers clear synchronously, and a transfer cut by ``rst_n`` completes with SLVERR.
-     - bench run ``test=resets``
+     - bench runs ``test=core_reset`` and ``test=bus_reset``
    * - R7
      - BIST takes the RAMs during an update without the macros' guard cycle around ``A_BIST_EN``, and the engine computes from test data.
      - medium
@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - A PRN or code phase change takes effect mid-interval, so one interval is correlated with two codes.
      - medium
      - Channel configuration goes through shadow registers taken at the next tick.
-     - bench run ``test=config``
+     - bench run ``test=configuration``
    * - R11
      - About 1,000 register-driven SRAM inputs need up to 1.05 ns of hold at the slow corner.
      - low
@@ -86,7 +86,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - An asynchronous assertion of ``rst_n`` clears core response registers and SRAM address registers between clock edges while the bus slave and the macros sample them.
      - medium
      - ``rst_n`` is asserted as well as released through its synchronizer on ``clk_core``.
-     - bench run ``test=resets``; sign-off recovery and removal checks
+     - bench run ``test=core_reset``; sign-off recovery and removal checks
    * - R16
      - One staging register serves reads and writes of 64-bit words, so a handler that reads between the halves of a write joins its read data to the written word.
      - medium
@@ -96,4 +96,4 @@ The plan was reviewed against the requirements before any design work, by workin
      - With both resets low the divider stops, so command registers that clear on ``clk_ctrl`` keep a random strobe, which acts when the resets are released.
      - medium
      - The divider has its own synchronizer, and both domain resets stay asserted for 4 core cycles after it restarts.
-     - bench run ``test=resets``
+     - bench run ``test=bus_reset`` (both resets together); sign-off gate simulation from random starts, not yet run

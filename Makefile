@@ -1,0 +1,42 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+
+export TMPDIR = /tmp
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
+    FLOW_VARIANT=$(FLOW_VARIANT) NUM_CHANNELS=$(NUM_CHANNELS) NUM_CORES=$(NUM_CORES)
+RESULTS = build/flow/results/ihp-sg13g2/vdll/$(FLOW_VARIANT)
+REPORTS = build/flow/reports/ihp-sg13g2/vdll/$(FLOW_VARIANT)
+
+.PHONY: ci test synth floorplan place cts route finish global-place check early images signoff clean
+
+ci: test check early
+
+test:
+	python3 -m pytest -q tests
+	signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+synth floorplan place cts route finish:
+	$(ORFS) $@
+
+global-place:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+check: place
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+early: place
+	signoff run signoff/vdll.toml --early $(RESULTS)/3_place.odb
+
+images: place
+	$(ORFS) run RUN_SCRIPT=flow/images.tcl RUN_LOG_NAME_STEM=images
+
+signoff: finish check
+	signoff run signoff/vdll.toml
+
+clean:
+	$(ORFS) clean_all
+
+orfs-%:
+	$(ORFS) $*

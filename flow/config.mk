@@ -1,0 +1,64 @@
+export DESIGN_NAME = vdll_top
+export DESIGN_NICKNAME = vdll
+export PLATFORM = ihp-sg13g2
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# corners and views
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# constraints
+export SDC_FILE = constraints/vdll_func.sdc
+export BLOCK_SDC_FILE = $(SDC_FILE)
+
+# synthesis
+export VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifneq ($(NUM_CHANNELS),)
+export VERILOG_TOP_PARAMS = NUM_CHANNELS $(NUM_CHANNELS)
+endif
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = flow/synth.tcl
+export SYNTH_UNITS = vdll_channel_bank vdll_channel vdll_engine vdll_axi_slave vdll_regfile \
+    vdll_update_control vdll_mem_bist vdll_sram_256x32 vdll_sram_256x64 vdll_clock_divider vdll_reset_control
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7270
+
+# floorplan
+export CORE_START_UTILIZATION = 54
+export CORE_WIDTH_RATIO = 1.4
+export CORE_MARGIN = 10
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan_check.tcl
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = flow/regions.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_check.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = flow/pin_place.tcl
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = flow/place_check.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/cts_pre.tcl
+export POST_CTS_TCL = flow/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# usage: scripts/xcheck_reset.sh [output directory]
+set -euo pipefail
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+out=${1:-$root/build/xcheck_reset}
+
+for tool in iverilog vvp python3; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "XCHECK FAIL: $tool not found" >&2
+    exit 2
+  fi
+done
+if [ -z "${PDK_ROOT:-}" ]; then
+  echo "XCHECK FAIL: PDK_ROOT is not set" >&2
+  exit 2
+fi
+
+mkdir -p "$out"
+cd "$root"
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+sram=("$PDK_ROOT"/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/*.v)
+
+# compile
+if ! iverilog -g2012 -DFUNCTIONAL -s vdll_xcheck_tb -o "$out/xcheck.vvp" \
+    "${sram[@]}" tb/xcheck_clock_gate.v "${rtl[@]}" tb/vdll_xcheck_tb.sv > "$out/compile.log" 2>&1; then
+  cat "$out/compile.log" >&2
+  echo "XCHECK FAIL: iverilog could not build the simulation" >&2
+  exit 1
+fi
+
+# simulate
+status=0
+vvp -n "$out/xcheck.vvp" > "$out/simulation.log" 2>&1 || status=$?
+cat "$out/simulation.log"
+if [ "$status" -ne 0 ]; then
+  echo "XCHECK FAIL: vvp exited with status $status" >&2
+  exit 1
+fi
+if grep -q '^XCHECK FAIL' "$out/simulation.log" || ! grep -q '^XCHECK PASS' "$out/simulation.log"; then
+  exit 1
+fi
