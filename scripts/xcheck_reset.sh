@@ -11,6 +11,11 @@ for tool in iverilog vvp python3; do
     exit 2
   fi
 done
+version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1/p' || true)
+if [ "${version:-0}" -lt 13 ]; then
+  echo "XCHECK FAIL: Icarus Verilog 13 or later is needed, found ${version:-none}" >&2
+  exit 2
+fi
 if [ -z "${PDK_ROOT:-}" ]; then
   echo "XCHECK FAIL: PDK_ROOT is not set" >&2
   exit 2
@@ -31,12 +36,16 @@ fi
 
 # simulate
 status=0
-vvp -n "$out/xcheck.vvp" > "$out/simulation.log" 2>&1 || status=$?
+timeout 300 vvp -n "$out/xcheck.vvp" > "$out/simulation.log" 2>&1 || status=$?
 cat "$out/simulation.log"
 if [ "$status" -ne 0 ]; then
   echo "XCHECK FAIL: vvp exited with status $status" >&2
   exit 1
 fi
-if grep -q '^XCHECK FAIL' "$out/simulation.log" || ! grep -q '^XCHECK PASS' "$out/simulation.log"; then
+if grep -q '^XCHECK FAIL' "$out/simulation.log"; then
+  exit 1
+fi
+if ! grep -q '^XCHECK PASS' "$out/simulation.log"; then
+  echo "XCHECK FAIL: the simulation ended without a verdict" >&2
   exit 1
 fi

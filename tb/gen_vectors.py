@@ -1,6 +1,7 @@
 # Generates every file in tb/vectors from the reference model: python3 tb/gen_vectors.py
 import argparse
 import cmath
+import copy
 import math
 import multiprocessing
 import os
@@ -13,7 +14,7 @@ sys.path.insert(0, ROOT)
 from model import program as formats
 from model import scenario
 from model.ca_code import advance, ca_chips
-from model.engine import signed
+from model.engine import MASK64, round_shift, signed
 from model.vdll import VdllModel
 
 VECTOR_DIR = os.path.join(ROOT, 'tb', 'vectors')
@@ -44,6 +45,8 @@ ENGINE_ACCESS_TICKS = 12
 COLLISION_TICKS = 7
 RSQRT_TICKS = 14
 SWEEP_OFFSETS = range(22)
+RESTART_TICKS = 4
+CORNER_TICKS = 8
 
 
 OP_WRITE = 0x01
@@ -244,9 +247,13 @@ class Stream:
 
     # ticks are planned ahead so that bus accesses can keep clear of them
     def plan_ticks(self, cycles):
-        self.ticks = sorted(cycles)
+        self.ticks = []
         self.windows = []
-        for tick in self.ticks:
+        self.add_ticks(cycles)
+
+    def add_ticks(self, cycles):
+        self.ticks = sorted(self.ticks + list(cycles))
+        for tick in cycles:
             self.windows.append((tick - GUARD - SPAN, tick + GUARD))
             self.windows.append((tick + self.update_length - GUARD - SPAN, tick + self.update_length + GUARD))
 
@@ -604,6 +611,22 @@ def run_bist(stream, cycle):
 
 def first_tick(stream):
     return stream.slot() + 200
+
+
+def search_tick(stream, earliest, score, span=TICK_SPACING // 2):
+    # the sample-aligned cycle from `earliest` on whose channel states score highest, on a copy of the model
+    assert stream.sampling
+    model = copy.deepcopy(stream.model)
+    cycle = stream.next_sample
+    best, best_cycle = None, None
+    while cycle < earliest + span:
+        if cycle >= earliest:
+            value = score(channel_states(model))
+            if best is None or value > best:
+                best, best_cycle = value, cycle
+        model.sample(cycle, 0, 0)
+        cycle += 4
+    return best_cycle, best
 
 
 def current_buffer(stream):
@@ -1053,7 +1076,7 @@ def test_registers(stream):
 def test_core_reset(stream):
     setup = start_tracking(stream)
     first = first_tick(stream)
-    ticks = [first, first + TICK_SPACING, first + 3 * TICK_SPACING, first + 4 * TICK_SPACING]
+    ticks = [first + k * TICK_SPACING for k in (0, 1, 3, 4, 5, 7, 8)]
     stream.plan_ticks(ticks)
     stream.tick(ticks[0])
     anchor(stream, setup, ticks[0])
@@ -1074,17 +1097,22 @@ def test_core_reset(stream):
     compare_words(stream, setup.sample_words)
 
     # the channels started again, and the first ticks after the reset
-    for channel, prn in enumerate(setup.prns):
-        chip = setup.retune(channel, prn, ticks[2])
-        _, words = setup.channel_words(channel, prn)
-        load_words(stream, 'filt', words)
-        stream.write(channel_code_init(channel), code_init_word(chip))
-        stream.write(channel_config(channel), enable_word(prn))
-    stream.write(IRQ_ENABLE, UPDATE_DONE | OVERRUN)
-    stream.write(CTRL, control_word(setup))
-    for tick in ticks[2:]:
+    restart_tracking(stream, setup, ticks[2])
+    for tick in ticks[2:4]:
         stream.tick(tick)
         handler(stream, correlations=False)
+        read_residuals(stream)
+
+    # rst_n reaches the core between the engine's LOAD and the channels taking the new words
+    stream.tick(ticks[4], measure=False)
+    end = stream.reset('core', ticks[4] + stream.update_length - 3)
+    stream.bus_free = end
+    compare_registers(stream)
+    compare_words(stream, setup.sample_words)
+    restart_tracking(stream, setup, ticks[5])
+    for tick in ticks[5:]:
+        stream.tick(tick)
+        handler(stream, correlations=tick == ticks[-1])
         read_residuals(stream)
 
     reset_sweep(stream, 'core', [('corr', 100, True), ('sat', 200, True), ('register', IRQ_ENABLE, True),
@@ -1099,6 +1127,17 @@ def test_core_reset(stream):
     compare_registers(stream)
     compare_words(stream, written)
     stream.end()
+
+
+def restart_tracking(stream, setup, tick):
+    for channel, prn in enumerate(setup.prns):
+        chip = setup.retune(channel, prn, tick)
+        _, words = setup.channel_words(channel, prn)
+        load_words(stream, 'filt', words)
+        stream.write(channel_code_init(channel), code_init_word(chip))
+        stream.write(channel_config(channel), enable_word(prn))
+    stream.write(IRQ_ENABLE, UPDATE_DONE | OVERRUN)
+    stream.write(CTRL, control_word(setup))
 
 
 def test_bus_reset(stream):
@@ -1221,7 +1260,44 @@ def test_rsqrt(stream):
             stage = 'longest'
             changed = index
     assert stage == 'longest' and index >= changed + 2, (stage, index)
+
+    # SEED sees every leading bit of a channel's range squared, with the zero gain bank so the state stays
+    setup.bank = 1
+    leading_bits = list(range(47))
+    tick = ticks[-1]
+    while leading_bits:
+        bits, leading_bits = leading_bits[:stream.channels], leading_bits[stream.channels:]
+        receiver = [window_one(stream.model.ram('filt')[word.base]) for word in formats.POSITIONS]
+        half = 1 - setup.sat_half
+        for channel, bit in enumerate(bits):
+            satellite = satellite_at_square(receiver, bit)
+            for axis, value in enumerate(satellite):
+                stream.write_word('sat', 128 * half + 8 * channel + axis, (value << 8) & MASK64)
+        setup.sat_half = half
+        stream.write(CTRL, control_word(setup))
+        tick = max(tick + TICK_SPACING, stream.bus_free + GUARD + SPAN)
+        stream.add_ticks([tick])
+        stream.tick(tick)
+        stream.read(IRQ_STATUS)
+        stream.write(IRQ_STATUS, UPDATE_DONE | OVERRUN)
+        for channel in range(len(bits)):
+            for word in range(4):
+                stream.read_word('filt', formats.CHANNEL_BLOCK + 8 * channel + word)
     stream.end()
+
+
+def window_one(raw):
+    return max(-2 ** 31, min(2 ** 31 - 1, signed(raw, 48) >> 8))
+
+
+def satellite_at_square(receiver, bit):
+    # window-1 operands of a satellite whose range squared is 1.25 2^bit, the product being 2^16 times that
+    step = math.isqrt((5 << (bit + 14)) // 3)
+    satellite = [position - step if position >= 0 else position + step for position in receiver]
+    assert all(-2 ** 31 <= value < 2 ** 31 for value in satellite)
+    square = round_shift(sum((value - position) ** 2 for value, position in zip(satellite, receiver)), 16)
+    assert square.bit_length() - 1 == bit, (bit, square)
+    return satellite
 
 
 def waiting_deadline(stream, cycle):
@@ -1413,7 +1489,62 @@ def test_configuration(stream):
             chip = setup.retune(stopped, setup.prns[stopped], ticks[3])
             stream.write(channel_code_init(stopped), code_init_word(chip), after=middle)
             stream.write(channel_config(stopped), enable_word(setup.prns[stopped]))
+
+    # every channel restarted at ticks that come with a sample, until each of its taps was set at one
+    unset = {(channel, tap) for channel in range(stream.channels) for tap in range(3)}
+    tick = ticks[-1]
+    for _ in range(RESTART_TICKS):
+        if not unset:
+            break
+        tick, found = search_tick(stream, tick + TICK_SPACING,
+                                  lambda states: len(unset & set_taps(states)))
+        assert found > 0
+        stream.add_ticks([tick])
+        for channel, prn in enumerate(setup.prns):
+            chip = setup.retune(channel, prn, tick)
+            stream.write(channel_code_init(channel), code_init_word(chip))
+            stream.write(channel_config(channel), enable_word(prn))
+        stream.advance(tick)
+        unset -= set_taps(channel_states(stream.model))
+        configuration_tick(stream, setup, tick)
+    assert not unset, sorted(unset)
+
+    # CH_STATUS snapshots with code phase bits [21:16] all ones, after a sample that did not carry out of bits [15:0]
+    unseen = set(range(stream.channels))
+    for _ in range(CORNER_TICKS):
+        tick, _ = search_tick(stream, tick + TICK_SPACING, lambda states: len(unseen & phase_corners(states)),
+                              span=TICK_SPACING)
+        stream.add_ticks([tick])
+        stream.advance(tick)
+        unseen -= phase_corners(channel_states(stream.model))
+        configuration_tick(stream, setup, tick)
+        if not unseen:
+            break
+    assert not unseen, sorted(unseen)
     stream.end()
+
+
+def channel_states(model):
+    return [model.channel_state(channel) for channel in range(model.num_channels)]
+
+
+def set_taps(states):
+    return {(channel, tap) for channel, state in enumerate(states) if state['enabled']
+            for tap in range(3) if state['taps'][tap]}
+
+
+def phase_corners(states):
+    return {channel for channel, state in enumerate(states) if state['enabled']
+            and (state['code_phase'] >> 16) & 0x3F == 0x3F
+            and state['code_phase'] & 0xFFFF >= state['code_word'] & 0xFFFF}
+
+
+def configuration_tick(stream, setup, tick):
+    stream.tick(tick)
+    anchor_pending(stream, setup, tick)
+    handler(stream)
+    for channel in range(stream.channels):
+        stream.read(channel_status(channel))
 
 
 def test_collisions(stream):
