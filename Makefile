@@ -9,12 +9,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 RESULTS = build/flow/results/ihp-sg13g2/vdll/$(FLOW_VARIANT)
 REPORTS = build/flow/reports/ihp-sg13g2/vdll/$(FLOW_VARIANT)
 
-.PHONY: ci test synth floorplan place cts route finish global-place check early images signoff clean
+.PHONY: ci test report-place synth floorplan place cts route finish global-place check early images signoff clean
 
 ci: test check early
 
 test:
 	python3 -m pytest -q tests
+	bash scripts/xcheck_reset.sh
 	signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 synth floorplan place cts route finish:
@@ -40,3 +41,6 @@ clean:
 
 orfs-%:
 	$(ORFS) $*
+
+report-place: place
+	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=report_place

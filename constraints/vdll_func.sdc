@@ -1,6 +1,11 @@
 set core_period 7.27
 set half_period [expr {$core_period / 2}]
 
+# functional mode
+# test_mode is held low in functional operation. It only selects the reset bypass of the synchronizers,
+# so its half-period input budget would otherwise be charged to every reset pin of the block.
+set_case_analysis 0 [get_ports test_mode]
+
 # core clock
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
