@@ -41,7 +41,7 @@ The discriminator's products and scaling, the filter's arithmetic and the mapper
 Size
 ----
 
-The channel count is the parameter ``NUM_CHANNELS``. It is set from the first synthesis to the value from 8 to 12 whose logic cell count (buffers and ties aside) comes nearest 31,000, and it is never used to pad or cut the design. Every other unit and all five SRAMs are at full size at any channel count. The synthesized count of each unit and the chosen value are recorded with the first synthesis run.
+The channel count is the parameter ``NUM_CHANNELS``. It is set from the first synthesis to the value from 8 to 12 whose logic cell count (buffers and ties aside) comes nearest 31,000, and it is never used to pad or cut the design. Every other unit and all five SRAMs are at full size at any channel count. The first synthesis gave 35,689 logic cells at 8 channels, 42,217 at 10 and 47,465 at 12, so ``NUM_CHANNELS`` is 8. The channel bank takes about 18,800 of them and the engine about 14,300.
 
 Clocks
 ------
@@ -112,7 +112,7 @@ The update runs from the tick to the load of the new rate words in every channel
 Floorplan
 ---------
 
-The core is a rectangle of 1.4:1 (wide), sized for a starting utilization of 54%, standard cells and macros over the core. With a cell area A and the macros' 334,827 um2, the core area is (A + 334,827) / 0.54, its height the square root of that area over 1.4, and its width 1.4 times the height. The synthesized area and the resulting core are recorded with the first placement.
+The core is a rectangle of 1.4:1 (wide), sized for a starting utilization of 54%, standard cells and macros over the core. With a cell area A and the macros' 334,827 um2, the core area is (A + 334,827) / 0.54, its height the square root of that area over 1.4, and its width 1.4 times the height. With 701,579 um2 of cells after scan replacement the core is 1,640.6 x 1,171.8 um, and 55.9% of it is filled once placed.
 
 .. code-block:: text
 
