@@ -72,3 +72,13 @@ WNS -0.104 ns and TNS -0.104 ns, on one endpoint: the engine's instruction fetch
 Both are within the 0.36 ns (5% of the period) allowed at placement. The instruction fetch is the next RTL change: fetching one more word ahead takes the loop control out of the ROM's path.
 
 ``signoff run --early`` on place-2 passes lock, sdc, constrained and exceptions, with 13,084 scan pins not yet driven, since the chains are not stitched.
+
+Own checks seen to fail
+-----------------------
+
+The floorplan check was run on a copy of place-2's database with ``u_corr_ram`` mirrored (MX): it printed ``FAIL  sram_u_corr_ram  MX in the island row, pins facing north (plan: R0, island)`` and exited 1. The four-state reset check (``scripts/xcheck_reset.sh``) was run on a copy of the RTL with the reset of ``bist_done`` removed: it printed ``XCHECK FAIL: bist_done is x after reset`` and exited 1. Neither bad input is kept.
+
+CI
+--
+
+``.ci/run`` on a fresh clone with an empty ``HOME`` (bb8e46c plus the README) passed in 8 minutes 6 seconds: 28 model tests, the reset check, lock, design, bench, coverage and mutants, placement, the floorplan check and the early sign-off run.
