@@ -1,7 +1,7 @@
 Engine program
 ==============
 
-The engine runs one fixed program at every tick that is not an overrun, from the end of the dump to the load of the new rate words. The program is written in ``model/program.py`` with the helper functions of ``model/assembler.py``, and ``python3 -m model.assembler`` (run from the repository root) writes it into the combinational table ``rtl/vdll_engine_rom.sv``. The reference model executes the same words, so the program, the ROM and the model cannot drift apart.
+The engine runs one fixed program at every tick that is not an overrun, from the end of the dump to the load of the new rate words. The program is written in ``model/program.py`` with the assembler functions of ``model/assembler.py``, and ``python3 -m model.assembler`` (run from the repository root) writes it into the combinational table ``rtl/vdll_engine_rom.sv``. The reference model executes the same words, so the program, the ROM and the model cannot drift apart.
 
 The program has five phases, in this order:
 
