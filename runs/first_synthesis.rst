@@ -60,4 +60,4 @@ The synthesis of the committed RTL at 8 channels (``make synth``, 162a693 onward
 Gate simulation of the synthesized netlist
 ------------------------------------------
 
-``signoff run --only size,gatesim`` on the synthesized netlist of f35d0f2 at 8 channels: size passes (41,903 cells in all), and all ten bench runs pass on the netlist from three random starts and from all ones. The gate simulation of the final netlist did not run, since there is no routed database yet, so the check as a whole fails.
+``signoff run --only size,gatesim`` on the synthesized netlist of place-2 (bb8e46c) at 8 channels: size passes (41,903 cells in all), and all ten bench runs pass on the netlist from three random starts and from all ones. The gate simulation of the final netlist did not run, since there is no routed database yet, so the check as a whole fails.
