@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 RESULTS = build/flow/results/ihp-sg13g2/vdll/$(FLOW_VARIANT)
 REPORTS = build/flow/reports/ihp-sg13g2/vdll/$(FLOW_VARIANT)
 
-.PHONY: ci test report-place synth floorplan place cts route finish global-place check early images signoff clean
+.PHONY: ci test report-place report-cts synth floorplan place cts route finish global-place check early images signoff clean
 
 ci: test check early
 
@@ -44,3 +44,7 @@ orfs-%:
 
 report-place: place
 	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+report-cts: cts
+	REPORT_CORNER=slow $(ORFS) run RUN_SCRIPT=flow/report_cts.tcl RUN_LOG_NAME_STEM=report_cts_slow
+	REPORT_CORNER=fast $(ORFS) run RUN_SCRIPT=flow/report_cts.tcl RUN_LOG_NAME_STEM=report_cts_fast

@@ -52,7 +52,10 @@ export POST_DETAIL_PLACE_TCL = flow/place_check.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+# CTS_ARGS replaces the flow's own flags, so the two settings above are repeated in it
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+    -sink_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_size 8 -macro_clustering_max_diameter 100 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl

@@ -1,3 +1,15 @@
+source flow/clock_divider.tcl
+source flow/clock_fanout.tcl
+source flow/clock_trim.tcl
+place_divider_gate
+attach_macro_clocks
+split_clock_fanout
+
+# insertion target and skew window at the slow corner, in ns
+estimate_parasitics -placement
+trim_clock_latency 2.65 0.6
+delay_register_tree 2
+
 # constraints on the built tree
 # the port budgets count from the tree's mean arrival, so the SDC is read again now that the tree exists
 set ::clock_tree_built 1
