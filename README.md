@@ -30,7 +30,7 @@ Runs are listed in `runs/runs.csv`, with a record of each in `runs/`.
 
 Closed: the specification and review table (`doc/`), the bit-exact reference model and its tests, the RTL at full size, the testbench against the model (10 runs), coverage and mutants, constraints for `func` and `shift`, synthesis, floorplan, power grid and placement with the floorplan check.
 
-Open: scan chain stitching, a clock trunk that brings the insertion delay and skew within target, routing, antenna repair, fill, GDS, the hand-off views, IR drop, the scan shift simulation, and the full sign-off run. The engine's instruction fetch misses by 0.104 ns at placement and needs one more fetch stage. Mutant survivors left with their reasons: a lost reset on the load delay registers (flushed by the engine's own reset before it can act), and the channel 7 carrier word's clock-gate select (channel 7's own write is always the last before a load at 8 channels).
+Open: scan chain stitching, a clock trunk that brings the insertion delay and skew within target, routing, antenna repair, fill, GDS, the hand-off views, IR drop, the scan shift simulation, and the full sign-off run. The engine's instruction fetch missed by 0.104 ns at placement and met setup only after the repair at the clock tree (+0.060 ns), so it gets one more fetch stage before routing. Mutant survivors left with their reasons: a lost reset on the load delay registers (flushed by the engine's own reset before it can act), and the channel 7 carrier word's clock-gate select (channel 7's own write is always the last before a load at 8 channels).
 
 ## Use
 
