@@ -67,8 +67,10 @@ for mode in func shift; do
 done
 for corner in slow fast; do
   VIEWS_CORNER=$corner step "model_$corner" sta -no_init -threads "$threads" -exit scripts/views_model.tcl
-  step "liberty_$corner" python3 scripts/views_liberty.py "$work/vdll_top_${corner}_raw.lib" "$views/vdll_top_$corner.lib" \
-    "$corner" "$work/layout_facts.tsv"
+  for analysis in early late; do
+    step "liberty_${corner}_$analysis" python3 scripts/views_liberty.py "$work/vdll_top_${corner}_raw.lib" \
+      "$views/vdll_top_${corner}_$analysis.lib" "$corner" "$analysis" "$work/layout_facts.tsv" "$work/arrivals_$corner.tsv"
+  done
 done
 
 # read-back
@@ -97,7 +99,9 @@ status=0
   echo "           klayout $("$python" -c 'import klayout; print(klayout.__version__)'), $(head -1 "$work/parasitics.log" | cut -d: -f1)"
   echo "extraction signoff run signoff/vdll.toml --only parasitics (the sign-off extraction)"
   echo
-  echo "Timing models are of the functional mode, with late delays only and without OCV derates."
+  echo "Timing models are of the functional mode, without OCV derates, and come as a pair for each corner."
+  echo "vdll_top_CORNER_early.lib holds the earliest clock-to-output delays and is read for min (hold) analysis,"
+  echo "vdll_top_CORNER_late.lib the latest ones for max (setup) analysis. Both carry the same setup and hold checks."
   echo "The port budgets in the constraints count from the clock pin named by -reference_pin."
   echo
   echo "files"

@@ -16,10 +16,15 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SIDES = [("s_axi_", "north"), ("irq", "north"), ("clk_ctrl_out", "north"), ("fe_", "east"),
          ("clk_core", "west"), ("rst_n", "west"), ("scan_", "south"), ("test_mode", "south"), ("bist_", "south")]
 
-# geometry is compared to the database unit, and each timing figure within 5 ps: the model's values are
-# rounded to 10 fs, and its output tables are linear in load between their points
+# geometry is compared to the database unit, and each late timing figure within 5 ps: the model's values
+# are rounded to 10 fs, and its output tables are linear in load between their points
+# The early figures (hold and earliest clock-to-output) are held to 1 ps, because the chip times its hold
+# checks on them without a margin.
 LENGTH_TOLERANCE_UM = 0.001
 TIME_TOLERANCE_NS = 0.005
+EARLY_TOLERANCE_NS = 0.001
+TIMING = ["setup", "hold", "clock_to_output", "clock_to_output_early", "forwarded_rise", "forwarded_fall",
+          "forwarded_rise_early", "forwarded_fall_early"]
 
 results = []
 
@@ -47,7 +52,7 @@ def geometry(path):
             facts["shapes"][row[1]].add((row[2],) + tuple(round(float(value), 3) for value in row[3:7]))
         elif kind == "obstruction":
             facts["obstructions"][row[1]].append(tuple(float(value) for value in row[2:6]))
-        elif kind in ("setup", "hold", "clock_to_output", "clock_to_output_early", "forwarded_rise", "forwarded_fall"):
+        elif kind in TIMING:
             facts["timing"][(kind, row[1])] = float(row[2])
         elif kind == "instances":
             facts["instances"] = int(row[1])
@@ -206,16 +211,23 @@ def compare_netlists(layout, views):
 
 
 def compare_timing(block, model, corner):
-    for key, value in sorted(model["timing"].items()):
+    for key in sorted(set(block["timing"]) | set(model["timing"])):
         kind, port = key
+        name = f"{kind}_{port}_{corner}_ns"
         if key not in block["timing"]:
-            result(f"{kind}_{port}_{corner}_ns", False, f"{value:.4f}", "no figure of the block")
+            result(name, False, f"model {model['timing'][key]:.4f}", "no figure of the block")
             continue
-        reference = block["timing"][key]
-        result(f"{kind}_{port}_{corner}_ns", abs(value - reference) <= TIME_TOLERANCE_NS, f"model {value:.4f}",
-               f"block {reference:.4f}, within {TIME_TOLERANCE_NS}")
-    if not model["timing"]:
-        result(f"timing_{corner}", False, "no figures", "model read back")
+        if key not in model["timing"]:
+            result(name, False, "no figure of the model", f"block {block['timing'][key]:.4f}")
+            continue
+        value, reference = model["timing"][key], block["timing"][key]
+        tolerance = EARLY_TOLERANCE_NS if kind == "hold" or kind.endswith("_early") else TIME_TOLERANCE_NS
+        result(name, round(abs(value - reference), 4) <= tolerance, f"model {value:.4f}",
+               f"block {reference:.4f}, within {tolerance}")
+    found = {kind for kind, port in block["timing"]} | {kind for kind, port in model["timing"]}
+    for kind in TIMING:
+        if kind not in found:
+            result(f"{kind}_{corner}_ns", False, "no figure", "of the block and of the model read back")
 
 
 def main():

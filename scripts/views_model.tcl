@@ -62,12 +62,28 @@ read_sdc $model_sdc
 set raw $work/vdll_top_${corner}_raw.lib
 write_timing_model -library_name vdll_top_$corner -cell_name vdll_top $raw
 
+# early and late arrivals at the outputs
+# The writer keeps only the latest arrival of each output transition and clock edge, and leaves out the
+# derates. These arrivals, taken in the same state, turn its tables into the early model.
+unset_timing_derate
+set pattern {\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)}
+set arrivals [open $work/arrivals_$corner.tsv w]
+foreach port [all_outputs] {
+    sta::redirect_string_begin
+    report_arrival -digits 5 $port
+    set text [sta::redirect_string_end]
+    foreach {match clock edge rise_early rise_late fall_early fall_late} [regexp -all -inline $pattern $text] {
+        set edge [expr {$edge eq "^" ? "rise" : "fall"}]
+        puts $arrivals [join [list [get_full_name $port] $clock $edge $rise_early $rise_late $fall_early $fall_late] \t]
+    }
+}
+close $arrivals
+
 # the block's own timing of the read-back paths, as the model counts it
 # The model leaves out derates and uncertainty, and counts each input from its port and each output from
 # the core clock's edge at its port. The parasitics are read again so that the new loads are timed.
 set_load 0.010 [all_outputs]
 read_spef $views/vdll_top_$corner.spef
-unset_timing_derate
 set_clock_uncertainty 0 [all_clocks]
 set period [get_property [get_clocks clk_core] period]
 set input [get_ports {fe_sample_i[0]}]
@@ -90,9 +106,11 @@ set hold [expr {-[sta::time_sta_ui [[worst min -from $input] slack]]}]
 set late [sta::time_sta_ui [[worst max -to $output] data_arrival_time]]
 set early [sta::time_sta_ui [[worst min -to $output] data_arrival_time]]
 set rise [sta::time_sta_ui [[worst max -rise_to $forwarded] data_arrival_time]]
+set rise_early [sta::time_sta_ui [[worst min -rise_to $forwarded] data_arrival_time]]
 set fall [expr {[sta::time_sta_ui [[worst max -fall_to $forwarded] data_arrival_time]] - $period / 2}]
+set fall_early [expr {[sta::time_sta_ui [[worst min -fall_to $forwarded] data_arrival_time]] - $period / 2}]
 report_checks -from $input -format full_clock_expanded
-report_checks -to $output -format full_clock_expanded
+report_checks -to $output -path_delay min_max -format full_clock_expanded
 
 set facts [open $work/block_$corner.tsv w]
 puts $facts "setup\tfe_sample_i\[0\]\t[format %.4f $setup]"
@@ -101,4 +119,6 @@ puts $facts "clock_to_output\ts_axi_rdata\[0\]\t[format %.4f $late]"
 puts $facts "clock_to_output_early\ts_axi_rdata\[0\]\t[format %.4f $early]"
 puts $facts "forwarded_rise\tclk_ctrl_out\t[format %.4f $rise]"
 puts $facts "forwarded_fall\tclk_ctrl_out\t[format %.4f $fall]"
+puts $facts "forwarded_rise_early\tclk_ctrl_out\t[format %.4f $rise_early]"
+puts $facts "forwarded_fall_early\tclk_ctrl_out\t[format %.4f $fall_early]"
 close $facts

@@ -2,11 +2,14 @@ set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
 set work [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "$views/work"}]
 set lef [expr {[info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "$views/vdll_top.lef"}]
-set liberty [expr {[info exists ::env(VIEWS_LIBERTY)] ? $::env(VIEWS_LIBERTY) : "$views/vdll_top_$corner.lib"}]
+set early [expr {[info exists ::env(VIEWS_LIBERTY_EARLY)] ? $::env(VIEWS_LIBERTY_EARLY) : "$views/vdll_top_${corner}_early.lib"}]
+set late [expr {[info exists ::env(VIEWS_LIBERTY_LATE)] ? $::env(VIEWS_LIBERTY_LATE) : "$views/vdll_top_${corner}_late.lib"}]
 
+# models read as the chip reads them, early for min and late for max analysis
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $lef
-read_liberty $liberty
+read_liberty -min $early
+read_liberty -max $late
 set master [[ord::get_db] findMaster vdll_top]
 if {$master eq "NULL"} {
     puts "Error: $lef holds no vdll_top"
@@ -96,15 +99,21 @@ proc worst {side args} {
 set period [get_property [get_clocks clk_core] period]
 set setup [expr {$period - [sta::time_sta_ui [[worst max -from $input] slack]]}]
 set hold [expr {-[sta::time_sta_ui [[worst min -from $input] slack]]}]
-set late [sta::time_sta_ui [[worst max -to $output] data_arrival_time]]
+set latest [sta::time_sta_ui [[worst max -to $output] data_arrival_time]]
+set earliest [sta::time_sta_ui [[worst min -to $output] data_arrival_time]]
 set rise [sta::time_sta_ui [[worst max -rise_to $forwarded] data_arrival_time]]
+set rise_early [sta::time_sta_ui [[worst min -rise_to $forwarded] data_arrival_time]]
 set fall [expr {[sta::time_sta_ui [[worst max -fall_to $forwarded] data_arrival_time]] - $period / 2}]
+set fall_early [expr {[sta::time_sta_ui [[worst min -fall_to $forwarded] data_arrival_time]] - $period / 2}]
 report_checks -from $input -path_delay min_max
-report_checks -to $output
+report_checks -to $output -path_delay min_max
 
 puts $facts "setup\tfe_sample_i\[0\]\t[format %.4f $setup]"
 puts $facts "hold\tfe_sample_i\[0\]\t[format %.4f $hold]"
-puts $facts "clock_to_output\ts_axi_rdata\[0\]\t[format %.4f $late]"
+puts $facts "clock_to_output\ts_axi_rdata\[0\]\t[format %.4f $latest]"
+puts $facts "clock_to_output_early\ts_axi_rdata\[0\]\t[format %.4f $earliest]"
 puts $facts "forwarded_rise\tclk_ctrl_out\t[format %.4f $rise]"
 puts $facts "forwarded_fall\tclk_ctrl_out\t[format %.4f $fall]"
+puts $facts "forwarded_rise_early\tclk_ctrl_out\t[format %.4f $rise_early]"
+puts $facts "forwarded_fall_early\tclk_ctrl_out\t[format %.4f $fall_early]"
 close $facts
