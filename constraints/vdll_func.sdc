@@ -34,8 +34,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # port environment
+# The north-edge outputs drive the bus across the die to the processor, about 3 mm of wire, so they carry
+# 0.55 pF. The other outputs are received within 50 um of their pins (integration notes).
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+set_load 0.550 [get_ports {s_axi_awready s_axi_wready s_axi_bresp s_axi_bvalid s_axi_arready s_axi_rdata
+    s_axi_rresp s_axi_rvalid irq clk_ctrl_out}]
 
 source /opt/signoff/sdc.tcl
 

@@ -2,16 +2,16 @@ set shift_period 40.0
 set half_period [expr {$shift_period / 2}]
 
 # scan shift
-# shift holds scan_en and test_mode at 1: every clock gate is open and both domain resets come straight
-# from rst_n.
-set_case_analysis 1 [get_ports scan_en]
+# shift holds test_mode at 1, so both domain resets come straight from rst_n. scan_en is 1 while the chains
+# shift and opens every clock gate. It is left free here, so that a change of it is timed at the shift
+# clock into every flip-flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
 
 # core clock
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
 
 # forwarded control clock
-# with scan_en at 1 the divider's gate is held open, so the pin carries the core clock itself.
+# while the chains shift, scan_en holds the divider's gate open, so the pin carries the core clock itself.
 create_generated_clock -name clk_ctrl_out -source [get_ports clk_core] -divide_by 1 [get_ports clk_ctrl_out]
 
 # margins
@@ -27,15 +27,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # port environment
+# The north-edge outputs drive the bus across the die to the processor, about 3 mm of wire, so they carry
+# 0.55 pF. The other outputs are received within 50 um of their pins (integration notes).
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+set_load 0.550 [get_ports {s_axi_awready s_axi_wready s_axi_bresp s_axi_bvalid s_axi_arready s_axi_rdata
+    s_axi_rresp s_axi_rvalid irq clk_ctrl_out}]
 
 source /opt/signoff/sdc.tcl
 
 # scan chains and memory BIST, south edge
 set core_edge [at_mean_arrival clk_core]
-set_input_delay {*}$core_edge -max $half_period [get_ports {scan_in bist_start}]
-set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in bist_start}]
+set_input_delay {*}$core_edge -max $half_period [get_ports {scan_en scan_in bist_start}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_en scan_in bist_start}]
 set_output_delay {*}$core_edge -max $half_period [get_ports {scan_out bist_done bist_fail}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out bist_done bist_fail}]
 

@@ -66,6 +66,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Setup repair works to 0.2 ns of slack, and hold repair keeps that much. With no margin, the worst paths
+# of run release-1 kept their smallest repeaters at +0.047 ns and a hold delay cell that ate their slack.
+export SETUP_SLACK_MARGIN = 0.2
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

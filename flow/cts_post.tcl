@@ -2,6 +2,8 @@ source flow/clock_divider.tcl
 source flow/clock_fanout.tcl
 source flow/clock_trim.tcl
 source flow/clock_trunk.tcl
+source flow/hold_endpoints.tcl
+source flow/port_buffers.tcl
 place_divider_gate
 attach_macro_clocks
 split_clock_fanout
@@ -21,7 +23,14 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 
+# output drivers for the chip's loads, ahead of the repairs that time them
+buffer_output_ports
+estimate_parasitics -placement
+
 # timing repair and legal cells
+# Setup slack of less than 1.5 ns cannot take a delay cell (0.8 ns at the slow corner) with margin left.
+delay_hold_endpoints $::env(HOLD_SLACK_MARGIN) 1.5 hold_endpoint
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

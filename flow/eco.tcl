@@ -123,6 +123,11 @@ proc buffer_macro_inputs {report round} {
 }
 buffer_macro_inputs $::env(REPORTS_DIR)/eco_slew_1.rpt 1
 
+# hold delay in front of the endpoints that can take it, ahead of the resizer's own hold repair
+source flow/hold_endpoints.tcl
+source flow/port_buffers.tcl
+delay_hold_endpoints 0.1 1.5 eco_hold_endpoint
+
 # estimates for the nets that the repair creates or changes
 # The unchanged nets keep their extracted parasitics, read again over the estimates. The estimates are
 # scaled, corner by corner, so that over the existing nets they add up to the extracted wire capacitance.
@@ -143,40 +148,14 @@ read_extraction $corner_spef
 # Slew and capacitance come first: once setup repair has changed a net, repair_design cannot rebuild its
 # tree from the incremental global routes (RSZ-0074 on run v4).
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
 
 # hold endpoints that repair_timing leaves
-# Each gets a delay cell in front of its pin, where the setup slack at the pin can take one. These and the
-# last macro input buffers come after every resizer command, which would refuse the nets that insert_buffer
-# leaves unestimated (EST-0104).
-set hold_target 0.05
-set delay_cell sg13g2_dlygate4sd3_1
-for {set round 1} {$round <= 3} {incr round} {
-    set mended 0
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                          -slack_max $hold_target] {
-        set pin [$path_end pin]
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} {
-            continue
-        }
-        if {[get_property $pin slack_max] < 1.5} {
-            puts "eco: [get_full_name $pin] keeps hold slack [get_property $path_end slack], too little setup slack"
-            continue
-        }
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        incr mended
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list $x $y] \
-            -buffer_name eco_hold_${round}_$mended -net_name eco_hold_net_${round}_$mended
-    }
-    puts "eco: round $round, $mended hold endpoints given a delay cell"
-    if {$mended == 0} {
-        break
-    }
-}
+# These and the last macro input buffers come after every resizer command, which would refuse the nets
+# that insert_buffer leaves unestimated (EST-0104).
+delay_hold_endpoints 0.05 1.5 eco_hold
+buffer_output_ports
 
 buffer_macro_inputs $::env(REPORTS_DIR)/eco_slew_2.rpt 2
 

@@ -156,6 +156,50 @@ foreach {label entries} [list latest [lreverse [lrange $arrivals end-4 end]] ear
     }
 }
 
+# scan enable tree
+# The functional constraints hold scan_en by case analysis. It is released here, and its insertion delay is
+# the arrival at each flip-flop's scan enable and each clock gate's test enable less the arrival at the pin.
+set scan_limits {slow 2.5}
+unset_case_analysis [get_ports scan_en]
+# the arrivals are read only once a path search from the port has run
+find_timing_paths -from [get_ports scan_en] -group_path_count 1
+set port_pin [sta::find_pin scan_en]
+set port_arrival [get_property $port_pin arrival_max_rise]
+if {![string is double -strict $port_arrival]} {
+    result scan_enable_port_$corner$suffix 0 unreadable "arrival at scan_en"
+    exit 1
+}
+set scan_arrivals {}
+set unreached {}
+foreach pin [get_pins -hierarchical */SCE] {
+    set arrival [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $arrival] || ![string is double -strict $fall]} {
+        lappend unreached [get_full_name $pin]
+        continue
+    }
+    lappend scan_arrivals [list [expr {max($arrival, $fall) - $port_arrival}] [get_full_name $pin]]
+}
+set count [llength $scan_arrivals]
+result scan_enable_loads_$corner$suffix [expr {$count > 0 && ![llength $unreached]}] \
+    "$count/[expr {$count + [llength $unreached]}]" all
+foreach name [lrange $unreached 0 9] {
+    puts "not reached from scan_en: $name"
+}
+if {$count} {
+    set scan_arrivals [lsort -real -index 0 $scan_arrivals]
+    set latest [lindex $scan_arrivals end 0]
+    set shown [format %.3fns $latest]
+    if {[dict exists $scan_limits $corner]} {
+        set limit [dict get $scan_limits $corner]
+        result scan_enable_insertion_$corner$suffix [expr {$latest <= $limit}] $shown [format <=%.3fns $limit]
+    } else {
+        result scan_enable_insertion_$corner$suffix 1 $shown none
+    }
+    puts [format "earliest %.3f ns  %s" {*}[lindex $scan_arrivals 0]]
+    puts [format "latest   %.3f ns  %s" {*}[lindex $scan_arrivals end]]
+}
+
 if {$failures} {
     exit 1
 }
