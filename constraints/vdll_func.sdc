@@ -68,6 +68,11 @@ set_output_delay {*}$bus_edge -min 0.0 $bus_outputs
 set flow_scan_paths [expr {[info exists ::env(FLOW_SCAN_PATHS)] && $::env(FLOW_SCAN_PATHS)}]
 if {$flow_scan_paths} {
     set_false_path -setup -from [get_ports scan_en]
+
+    # With both corners in one session, OpenSTA gives clk_ctrl_out the slow corner's latency up to the
+    # divider at the fast corner too, so the flow would repair bus output hold that sign-off, one corner at a
+    # time, does not see. The flow leaves that hold check to sign-off.
+    set_false_path -hold -to $bus_outputs
 } else {
     set_case_analysis 0 [get_ports scan_en]
 }
