@@ -148,6 +148,42 @@ read_extraction $corner_spef
 # Slew and capacitance come first: once setup repair has changed a net, repair_design cannot rebuild its
 # tree from the incremental global routes (RSZ-0074 on run v4).
 repair_design -slew_margin 20 -cap_margin 20
+
+# capacitance on the extraction
+# repair_design judges a net by its Steiner estimate and left place14355 (run release-2) with 309 fF of
+# extracted load on an sg13g2_buf_1, whose limit is 300 fF. A buffer or inverter still over its limit is
+# sized up one step.
+proc size_overloaded_drivers {report} {
+    report_check_types -max_capacitance -violators > $report
+    set sizes {1 2 4 8 16}
+    set count 0
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+        if {![string match *(VIOLATED) $line]} {
+            continue
+        }
+        set pin [sta::find_pin [lindex $line 0]]
+        if {$pin eq "NULL" || [set iterm [sta::sta_to_db_pin $pin]] eq "NULL"} {
+            puts "eco: [lindex $line 0] over its capacitance limit, not found"
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
+            puts "eco: [lindex $line 0] over its capacitance limit, not a buffer or inverter"
+            continue
+        }
+        set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+        if {$next eq ""} {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$next]
+        incr count
+    }
+    puts "eco: $count drivers sized up for their capacitance"
+}
+size_overloaded_drivers $::env(REPORTS_DIR)/eco_capacitance.rpt
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
 

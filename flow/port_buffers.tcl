@@ -7,6 +7,7 @@ proc buffer_output_ports {} {
     set core [$block getCoreArea]
     set die [$block getDieArea]
     set count 0
+    set placed {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getIoType] ne "OUTPUT"} {
             continue
@@ -43,9 +44,15 @@ proc buffer_output_ports {} {
         }
         [$buffer findITerm A] connect $inner
         [$buffer findITerm X] connect $net
+        lappend placed $buffer $net
+        incr count
+    }
+
+    # global_connect skips dont_touch cells (ODB-0383), so the supplies are joined first
+    global_connect
+    foreach {buffer net} $placed {
         $buffer setDoNotTouch 1
         $net setDoNotTouch 1
-        incr count
     }
     puts "output ports: $count buffers placed beside their pins"
 }

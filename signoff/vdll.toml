@@ -36,6 +36,12 @@ modes = ["func"]
 reason = "outside resets, asserted and released through two-stage synchronizers on clk_core"
 
 [[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+modes = ["shift"]
+reason = "with scan_en low the bus reset still reaches the first stages of its synchronizers on clk_core, whose outputs test_mode bypasses"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
