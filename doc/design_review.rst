@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, and the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,23 @@ The plan was reviewed against the requirements before any design work, by workin
      - medium
      - ``VALID`` waits for two whole intervals with the present configuration, so both residuals of the channel are 0 at the tick that takes the change and at the next one.
      - bench run ``test=prn_change``
+   * - R19
+     - The bus to the processor runs across the die, but the block was timed with 10 fF on each output, and most outputs were driven straight from a hold delay cell. At 300 fF the slew at ``s_axi_rdata[0]`` reaches 1.9 ns.
+     - medium
+     - A buffer beside every switching output pin, ``sg13g2_buf_8`` on the north edge, with any hold delay ahead of it. The north-edge outputs are timed with 0.55 pF, derived from 3.0 mm of bus wire.
+     - sign-off electrical checks and output timing in both modes at both corners, run release-4
+   * - R20
+     - A change of ``scan_en`` is timed in neither mode and passes about 50 buffers, 19.74 ns at the slow corner, so a test program that changes it less than 20 ns ahead of a shift edge shifts some chains with the old value.
+     - medium
+     - ``scan_en`` is built as a tree by location from its pin, at most 2.5 ns of insertion at the slow corner, and the ``shift`` mode times it with its port budget.
+     - sign-off ``shift`` setup and hold into every scan enable and test enable; scan enable insertion in the clock check, run release-4
+   * - R21
+     - Hold repair put a 0.8 ns delay cell on channel 6's ``add_prompt``, which feeds a short clear path and the accumulate path, and setup repair stopped at its target of 0, so the worst path kept +0.047 ns with three ``sg13g2_buf_1`` repeaters.
+     - low
+     - Hold delay at the endpoint first, where setup slack allows, and setup repaired to 0.2 ns of slack with hold repair keeping it.
+     - slack of both paths and the worst slack in run release-4 against run release-1
+   * - R22
+     - With both corners in one session the flow gave ``clk_ctrl_out`` the slow corner's latency up to the divider at the fast corner too (2.589 ns against 1.282 ns), so its hold repair put five delay cells, about 4 ns at the slow corner, in front of every bus output buffer, and the repair stage reported bus output hold misses that sign-off did not see.
+     - low
+     - The flow's constraints leave the bus output hold to sign-off, which times it one corner at a time.
+     - sign-off output hold in ``func`` at the fast corner, run release-4

@@ -3,7 +3,7 @@ Integration notes
 
 Icefield-VDLL is handed to chip integration as one hard block, ``vdll_top``, of 1,671.36 x 1,202.04 um on IHP SG13G2. It contains five single-port SRAMs, has one supply pair on TopMetal1 and 150 signal pins, and leaves TopMetal2 to the chip.
 
-The figures come from run full-1 (commit 53c3716), the first full pass, unless another run is named. That run is not signed off, and its open items are listed in the README. Its figures and views serve for the chip's planning until the views of the signed-off database replace them.
+The figures come from run release-4 (commit 031cb3e, release 1.1), which is signed off, unless another run is named.
 
 Hand-off views
 --------------
@@ -32,16 +32,16 @@ Hand-off views
      - ``func``, ``shift``
      - the block's constraints for each mode as the chip reads them, standalone, with the port budgets written out as numbers and no file of an installed tool sourced
    * - Liberty
-     - slow, fast
-     - timing model of the block from the extracted layout
+     - slow, fast, each early and late
+     - timing models of the block from the extracted layout, for min and max analysis
 
-Each Liberty model is written in a timing session that holds its corner alone, so the fast model carries the fast clock-to-output delays and the chip's hold checks see them. No typical-corner view is delivered. The netlist instantiates the kit's SRAM macros, so a flat analysis with the netlist and SPEF needs the kit's SRAM views as well (see SRAM models).
+Each corner has a pair of Liberty models of the ``func`` mode, written in a timing session that holds that corner alone, so the fast models carry the fast clock-to-output delays. ``vdll_top_CORNER_late.lib`` carries the latest clock-to-output delays and ``vdll_top_CORNER_early.lib`` the earliest, and both carry the same setup and hold checks and the clock tree's minimum and maximum insertion. The chip reads the pair as the minimum and maximum libraries of the corner (``read_liberty -min`` for the early model, ``-max`` for the late one) with propagated clocks, so setup is timed on the late delays and hold on the early ones. The models are written without OCV derates, so the chip applies its own. At the fast corner the earliest clock-to-output of ``s_axi_rdata[0]`` into 0.55 pF is 1.3276 ns in the early model and 1.3282 ns on the layout. No typical-corner view is delivered. The netlist instantiates the kit's SRAM macros, so a flat analysis with the netlist and SPEF needs the kit's SRAM views as well (see SRAM models).
 
-The Liberty models must be timed with propagated clocks, because their arcs include the block's clock tree. With an ideal clock OpenSTA moves every arc by the tree's delay, and in the read-back a setup of -1.52 ns then read +0.14 ns. The models are written with ``clk_core`` as their only clock, so every bus arc counts from ``clk_core``. The block uses only the edges that the divider passes, so the chip declares the generated clock on ``clk_ctrl_out`` (``-edges {1 2 5}`` of ``clk_core``) and a setup multicycle of 2 with a hold multicycle of 1, counted in ``clk_core`` cycles, on the bus paths. The models carry late delays only. At the fast corner the early clock-to-output of ``s_axi_rdata[0]`` is 2.2685 ns against 2.2880 ns in the model, so the chip's hold check at the bus outputs is 20 ps optimistic and needs that margin. No Liberty model of the ``shift`` mode is delivered.
+The Liberty models must be timed with propagated clocks, because their arcs include the block's clock tree. With an ideal clock OpenSTA moves every arc by the tree's delay, and in the read-back a setup of -1.52 ns then read +0.14 ns. The models are written with ``clk_core`` as their only clock, so every bus arc counts from ``clk_core``. The block uses only the edges that the divider passes, so the chip declares the generated clock on ``clk_ctrl_out`` (``-edges {1 2 5}`` of ``clk_core``) and a setup multicycle of 2 with a hold multicycle of 1, counted in ``clk_core`` cycles, on the bus paths. No Liberty model of the ``shift`` mode is delivered.
 
-Most outputs, ``s_axi_rdata`` among them, are driven straight from a hold delay cell (``sg13g2_dlygate4sd3_1``), a weak driver. The block is timed with 10 fF on each output, and at 300 fF the slew at ``s_axi_rdata[0]`` reaches 1.9 ns, so the chip must place its first load close to the pin or buffer it there.
+Every output that switches is driven by a buffer beside its pin, ``sg13g2_buf_8`` on the north edge and ``sg13g2_buf_2`` on the south edge, with any hold delay ahead of it. The north-edge outputs, ``clk_ctrl_out`` among them, are timed with 0.55 pF, the load of 3.0 mm of bus wire to the processor (specification, Port drivers and loads). The south-edge outputs are timed with 10 fF, so the chip must receive each of them within 50 um of its pin.
 
-``make views`` reads every view back and compares it with the block's own figures at the same corner: die size, pin count and layers, port labels in the GDS, the setup and hold of ``fe_sample_i[0]``, and the clock-to-output of ``s_axi_rdata[0]`` and ``clk_ctrl_out``. It fails on a difference of more than 1 nm or 5 ps.
+``make views`` reads every view back and compares it with the block's own figures at the same corner: die size, pin count and layers, port labels in the GDS, the setup and hold of ``fe_sample_i[0]``, and the earliest and latest clock-to-output of ``s_axi_rdata[0]`` and ``clk_ctrl_out``. It fails on a difference of more than 1 nm, of more than 1 ps in a hold or early figure, or of more than 5 ps in a late one.
 
 Outline and pins
 ----------------
@@ -77,14 +77,14 @@ The die runs from (0, 0) to (1,671.36, 1,202.04) um and the core from (10.08, 11
      - Metal2
      - x = 804.96 to 1,009.44
 
-Signal wiring stays on Metal1 to Metal5. The final GDS of run full-1, SRAMs included, holds no shape on TopMetal2.
+Signal wiring stays on Metal1 to Metal5. The final GDS, SRAMs included, holds no shape on TopMetal2.
 
 Clocks
 ------
 
 ``clk_core`` enters at the west edge, 165 um above the south-west corner, beside the chip's reference pad. Its only load is an ``sg13g2_buf_16`` beside the pin, which drives a trunk to the centre of the core, where the divider's clock gate and the root of the register tree stand. ``clk_ctrl`` is ``clk_core`` divided by two in that gate, so each rising edge of ``clk_ctrl`` is a rising edge of ``clk_core``, and the two form one synchronous family without a synchronizer between them.
 
-The table gives the arrival of the clock after its edge at the ``clk_core`` pin, on sign-off's extraction of run full-1. The targets are 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner, and the skew misses its target in that run.
+The table gives the arrival of the clock after its edge at the ``clk_core`` pin, on sign-off's extraction. The targets are 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -93,20 +93,20 @@ The table gives the arrival of the clock after its edge at the ``clk_core`` pin,
      - slow corner
      - fast corner
    * - mean arrival at the ``clk_core`` registers
-     - 1.998 ns
-     - 0.920 ns
+     - 2.193 ns
+     - 1.002 ns
    * - mean arrival at the ``clk_ctrl`` registers
-     - 2.270 ns
-     - 1.004 ns
+     - 2.181 ns
+     - 0.979 ns
    * - latest register or SRAM clock pin
-     - 2.476 ns
-     - 1.108 ns
+     - 2.486 ns
+     - 1.137 ns
    * - skew over all register and SRAM clock pins
-     - 0.671 ns
-     - 0.256 ns
-   * - rising edge of ``clk_ctrl_out`` at its pin, with the 5% derates
-     - 1.78 to 1.97 ns
-     - 0.79 to 0.88 ns
+     - 0.357 ns
+     - 0.163 ns
+   * - rising edge of ``clk_ctrl_out`` at its pin, at 0.55 pF, without derates
+     - 1.895 ns
+     - 0.848 ns
 
 Forwarded control clock
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,7 +145,11 @@ The block's timing is closed against these budgets outside it, at the slow and f
      - ``clk_core``
      - output delay 0 to 3.635 ns
      - output delay 0 to 20 ns
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - ``clk_core``
+     - held at 0
+     - input delay 0 to 20 ns
+   * - ``test_mode``
      - none
      - held at 0
      - held at 1
@@ -154,7 +158,7 @@ The block's timing is closed against these budgets outside it, at the slow and f
      - asynchronous, at most 7.27 ns from the pin to the first synchronizer stage
      - asynchronous, at most 7.27 ns from ``rst_n`` to the register reset pins
 
-Inputs are taken as driven by ``sg13g2_buf_4`` and outputs as loaded with 10 fF.
+Inputs are taken as driven by ``sg13g2_buf_4``. The north-edge outputs are loaded with 0.55 pF and the south-edge outputs with 10 fF.
 
 Resets
 ------
@@ -280,7 +284,7 @@ The block is fully scanned. All its registers are scan flip-flops on rising edge
 
 ``scan_en`` is the test enable of all clock gates, so in shift the gates are open and ``clk_ctrl`` equals ``clk_core``. ``test_mode`` bypasses the reset synchronizers (see Resets). For capture ``scan_en`` falls with ``test_mode`` still high. Capture is not timed as a mode of its own, since its paths are the functional ones, timed in ``func``. The read registers at the SRAM pins capture the macros' outputs, which a pattern generator that treats the macros as black boxes must take as unknown.
 
-A change of ``scan_en`` is timed in neither mode. The signal fans out to all flip-flops and clock gates and reaches its last load 19.74 ns after the pin at the slow corner and 8.20 ns at the fast one (run full-1, on sign-off's extraction). A change must therefore reach the pin at least 20 ns before the ``clk_core`` edge that is to see it, which the 25 MHz shift clock allows.
+``scan_en`` reaches every flip-flop's scan enable and every clock gate's test enable through a tree built from its pin, and its last load 2.036 ns after the pin at the slow corner and 0.837 ns at the fast one, on sign-off's extraction. The ``shift`` mode times a change of it against the shift clock with half the period outside the block (see Port budgets), so the test program must change ``scan_en`` no earlier than a ``clk_core`` edge at the block's registers and no later than 20 ns after it, and the change then acts at the next edge. The slowest load still has 16.64 ns of setup slack at the slow corner in that window.
 
 The chains are stitched by location after the first global placement. The flip-flops, sorted by x, are cut into eight strips of equal count, and chain 0 serves the westernmost. Within its strip a chain runs north through the west half and back south through the east half, in horizontal bands 12 um high that it crosses alternately east and west, so that it starts and ends near the scan pins on the south edge. A synchronizer's first stage is always followed by its second stage. The strips are cut on that early placement, so in the final layout the chains overlap in x.
 
@@ -308,7 +312,7 @@ The chains are stitched by location after the first global placement. The flip-f
    * - total
      - 6,658
 
-A full load of the longest chain takes 834 shift cycles (33.4 us at 25 MHz). The chain order is not one of the views. The flow writes it as ``scan_chains.txt`` beside its final netlist, one line for each flip-flop from ``scan_in`` to ``scan_out`` with its chain number and instance name. The shift simulation of run full-1 passed through all eight chains of the final netlist.
+A full load of the longest chain takes 834 shift cycles (33.4 us at 25 MHz). The chain order is not one of the views. The flow writes it as ``scan_chains.txt`` beside its final netlist, one line for each flip-flop from ``scan_in`` to ``scan_out`` with its chain number and instance name. The shift simulation passed through all eight chains of the final netlist.
 
 Memory BIST
 -----------

@@ -271,10 +271,28 @@ One clock cycle draws a charge of P / (f V) = 179 pC from the supply at 29.5 mW,
 
 The decaps are placed in free sites after global routing and before detailed routing, near the grid's largest drop first. The post-route repair takes them out with the fillers and puts them back after its own placement.
 
+Port drivers and loads
+----------------------
+
+Every output that switches is driven by a buffer placed beside its pin, and any hold delay sits ahead of that buffer. The buffer's net to the pin is kept out of later repairs. The constant outputs ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` stay on their tie cells.
+
+The north-edge outputs (the ``s_axi_*`` outputs, ``irq`` and ``clk_ctrl_out``) drive the bus across the die to the processor. The chip's floorplan is not fixed, so the route is taken as 3.0 mm, the block's width and as much again on the processor's side. The flow's calibrated wire model for the kit gives 0.17 to 0.18 fF/um on Metal2 to Metal4 with neighbours at minimum spacing (the kit's LEF gives 0.09 fF/um on Metal3 for the area and fringe terms alone). At 0.18 fF/um the route carries 0.54 pF, and with 10 fF for the processor's input the load is 0.55 pF. These outputs are driven by ``sg13g2_buf_8``, whose limit is 2.4 pF, and both modes time them with 0.55 pF. At that load the slew at ``s_axi_rdata[0]`` is 0.454 ns at the slow corner (run release-4), against the kit's limit of 2.507 ns.
+
+The bus outputs need no hold delay, and have +0.270 ns of hold at the fast corner without it (run release-4). Their budgets count from ``clk_ctrl_out`` at its pin, and the clock and the data leave the same tree through equal buffers into equal loads. The flow's constraints leave their hold check to sign-off, because the flow times both corners in one session, where OpenSTA gives ``clk_ctrl_out`` the slow corner's latency up to the divider at the fast corner too (2.589 ns against 1.282 ns with the fast corner alone in run release-2 at the tree step), and its hold repair then put five delay cells in front of every bus output.
+
+The south-edge outputs (``scan_out``, ``bist_done`` and ``bist_fail``) go to the chip's test access logic and are timed with 10 fF, which holds where the chip receives each of them within 50 um of its pin (about 9 fF of wire and one gate input). They are driven by ``sg13g2_buf_2``.
+
+Timing repair
+-------------
+
+Setup is repaired to 0.2 ns of slack from the clock tree on, so that the worst paths keep margin at the hand-off, and hold repair may not take a path below that margin. Hold is repaired at the endpoint first. An endpoint that misses hold (by the margin of 0.05 ns at the clock tree, 0.1 ns after routing) and has at least 1.5 ns of setup slack gets a delay cell in front of its own pin, up to six in a row, and an output port gets them in front of its buffer. Only the endpoints that cannot take one are left to the resizer's hold repair. That repair delays the first driver on a path whose loads miss hold, and it judges the cost by the best setup slack among those loads, so a register output that feeds a short path and a long one would otherwise slow the long one too.
+
 Test
 ----
 
 Full scan: every register is a scan flip-flop with an asynchronous reset, in eight chains stitched by placement. Every clock gate has its test enable on ``scan_en``. In ``test_mode`` the resets bypass their synchronizers, and ``rst_n`` is held high during shift. Each chain serves one of eight vertical strips of the core with equal flip-flop counts (831 to 835 flip-flops), running north through the strip's west half and back south through its east half, so that it starts and ends at the scan pins on the south edge. A synchronizer's first stage is always followed by its own second stage, so no chain ends on a first stage. The SRAMs are black boxes to scan and are tested by the memory BIST. The ``shift`` mode times the chains at 25 MHz.
+
+``scan_en`` reaches every flip-flop's scan enable and every clock gate's test enable, 6,838 pins, through a tree built by location from its pin on the south edge in the same way as the core reset tree: groups of at most 8 loads by bisection, a buffer at each group's centre, four levels from ``sg13g2_buf_4`` at the leaves to ``sg13g2_buf_16``, and a root buffer beside the pin with repeaters every 300 um to the top buffers. Its insertion delay must be at most 2.5 ns at the slow corner on the extracted layout, measured by the project's clock check. The target bounds the tree's depth, not its timing. The ``shift`` mode times a change of ``scan_en`` at the shift clock, with half the period outside the block as for every port in that mode, into every scan enable and test enable at the slow and fast corners.
 
 Known risks
 -----------

@@ -13,3 +13,9 @@ v3,2026-12-25,61cfbdb,8,GDS; drc and lvs; timing before repair,-0.048,,-0.043 (f
 v4,2026-12-25,f5c4ffe,8,GDS; timing before repair,-0.399,,-0.068 (slow),0,not run,,closure.rst
 v2_eco,2026-12-25,6e2806e (repair stage on full-1),8,repair stage; parasitics slack electrical routing antenna,0.099,0.000,0.093 (fast),0,not run,,closure.rst
 release-1,2026-12-25,fb9e402,8,make signoff from a clean checkout: SIGNOFF PASS,0.047,0.000,0.094,0,0,880886,closure.rst
+t12,2026-12-25,2933b61 in progress (tree step on release-1's placement),8,tree step,,,met at the tree step (flow estimate),not routed,not routed,,release_1_1.rst
+r1b,2026-12-25,2933b61 (repair stage on release-1's layout),8,repair stage,0.233 (estimate on the extraction),0.000,0.100 (estimate on the extraction),0,not run,,release_1_1.rst
+release-2,2026-12-25,2933b61,8,make signoff from a clean checkout: SIGNOFF FAIL (grid ir crossings electrical),0.199,0.000,0.093,0,0,893425,release_1_1.rst
+t13,2026-12-25,6dc7e0e in progress (tree step and global route on release-2's placement),8,global route,0.104 (global route),,0.050 (global route),0,not routed,,release_1_1.rst
+release-3,2026-12-25,6dc7e0e,8,stopped in global route,,,,,,,release_1_1.rst
+release-4,2026-12-25,031cb3e,8,make signoff from a clean checkout: SIGNOFF PASS,0.225,0.000,0.096,0,0,890527,release_1_1.rst

@@ -1,16 +1,16 @@
 name,figure,value
 vdll,bench_update_cycles,3089
-vdll,cell_area_um2,880886
+vdll,cell_area_um2,890527
 vdll,core_area_um2,1.94736e+06
 vdll,core_aspect,1.40008
 vdll,die_area_um2,2.00904e+06
 vdll,excepted_endpoints,9866
-vdll,exceptions,12
-vdll,hold_slack_ns,0.094277
+vdll,exceptions,11
+vdll,hold_slack_ns,0.095484
 vdll,max_delays_ns,7.27
 vdll,period_ns,7.27
-vdll,power_mw,29.4932
-vdll,setup_slack_ns,0.04674
+vdll,power_mw,30.4722
+vdll,setup_slack_ns,0.22488
 vdll,synth_cells,42200
-vdll,timed_endpoints,38063
-vdll,wire_length_um,2.74387e+06
+vdll,timed_endpoints,44901
+vdll,wire_length_um,2.72436e+06

@@ -89,3 +89,38 @@ Release run
 -----------
 
 On run release-1 (the repaired layout of commit fb9e402), ``make views VIEWS_VARIANT=base_eco`` built every view and all 27 comparisons passed. At the slow corner the model gives a setup of -1.0854 ns at ``fe_sample_i[0]`` (block -1.0854 ns) and a clock-to-output of 5.8264 ns at ``s_axi_rdata[0]`` (block 5.8267 ns); at the fast corner 2.4568 ns against 2.4578 ns.
+
+Release 1.1
+-----------
+
+``make views VIEWS_VARIANT=base_eco`` on the layout of run release-4 (commit 031cb3e) built every view in under 15 minutes, with 33 of 33 read-back comparisons passing. Each corner now has an early and a late Liberty model, read back as the chip reads them (``read_liberty -min`` for the early model, ``-max`` for the late one). Hold and early figures must match the block to 1 ps, late ones to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - model
+     - block
+   * - earliest clock to ``s_axi_rdata[0]``, fast
+     - 1.3276 ns
+     - 1.3282 ns
+   * - latest clock to ``s_axi_rdata[0]``, fast
+     - 1.3328 ns
+     - 1.3333 ns
+   * - earliest clock to ``s_axi_rdata[0]``, slow
+     - 3.0862 ns
+     - 3.0868 ns
+   * - latest clock to ``s_axi_rdata[0]``, slow
+     - 3.1054 ns
+     - 3.1059 ns
+   * - ``clk_ctrl_out`` rise, early, fast
+     - 0.8467 ns
+     - 0.8477 ns
+   * - ``clk_ctrl_out`` rise, early, slow
+     - 1.8939 ns
+     - 1.8948 ns
+   * - hold of ``fe_sample_i[0]``, fast
+     - 0.5732 ns
+     - 0.5732 ns
+
+The clock-to-output figures are taken without OCV derates and with 0.55 pF on the bus outputs, so they are not comparable with those of release 1.0 above, which had 10 fF. The early ``clk_ctrl_out`` figures agree to 1.0 ps, at the limit of the comparison, the same gap as the late ones.

@@ -56,3 +56,7 @@ foreach {label pins} [list accumulator $accumulator loop_word $loop_word] {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# a change of scan_en, timed in the shift mode only
+report_checks -from [get_ports scan_en] -path_delay max -digits 3 -format end
+report_checks -from [get_ports scan_en] -path_delay min -digits 3 -format end

@@ -4,39 +4,45 @@ Icefield-VDLL is the vector delay lock loop of a GEO spacecraft GPS receiver. It
 
 <img src="runs/final_layout.png" width="420" alt="routed layout">
 
-The block is signed off. Run release-1, `make signoff` from a clean checkout with an empty `build/`, ended SIGNOFF PASS (29 checks passed, none open) at the slow, typical and fast corners in both modes, every own script passed, and `signoff run signoff/vdll.toml --release` then passed the release bars on the same layout.
+The block is signed off. Run release-4, `make signoff` from a clean checkout of commit 031cb3e with an empty `build/`, ended SIGNOFF PASS (29 checks passed, none open) at the slow, typical and fast corners in both modes, every own script passed, and `signoff run signoff/vdll.toml --release` then passed the release bars on the same layout.
 
 ## Targets and results
 
-Every figure below comes from run release-1, `make signoff` from a clean checkout of commit fb9e402 with an empty `build/`, unless the row names another run.
+Every figure below comes from run release-4 (release 1.1) unless the row names another run.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, slow corner | 7.27 ns, slack at least 0 | +0.047 ns slow, +2.366 ns typical, +2.771 ns fast, extracted, 5% OCV; TNS 0 |
-| hold, every corner | slack at least 0 | +0.254 ns slow, +0.161 ns typical, +0.094 ns fast |
-| accumulator loop, no multicycle path or retiming | slack at least 0 | +2.375 ns at the slow corner into `accumulator[63]`, on the sign-off slow extraction with the SDC derates, in an OpenROAD session of its own |
-| clock insertion delay, slow corner | at most 2.7 ns | 2.522 ns, extracted (own check); fast corner 1.164 ns |
-| clock skew, slow corner, SRAM clock pins included | at most 0.6 ns | 0.365 ns, extracted (own check); fast corner 0.192 ns |
+| core clock, slow corner | 7.27 ns, slack at least 0 | +0.225 ns slow, +2.302 ns typical, +2.721 ns fast, extracted, 5% OCV; TNS 0 |
+| hold, every corner | slack at least 0 | +0.268 ns slow, +0.165 ns typical, +0.096 ns fast |
+| accumulator loop, no multicycle path or retiming | slack at least 0 | +2.375 ns at the slow corner into `accumulator[63]`, on the sign-off slow extraction with the SDC derates, in an OpenROAD session of its own (run release-1) |
+| clock insertion delay, slow corner | at most 2.7 ns | 2.486 ns, extracted (own check); fast corner 1.137 ns |
+| clock skew, slow corner, SRAM clock pins included | at most 0.6 ns | 0.357 ns, extracted (own check); fast corner 0.163 ns |
 | update, tick to load | at most 6,000 cycles | 3,089 cycles (bench workload, 8 channels) |
 | logic cells | about 31,000 (plan) | 35,684 at 8 channels (first synthesis, 162a693) |
 | SRAM area | 334,826 um2 | 334,827 um2 |
 | outline | 1,989,000 to 2,029,000 um2, core 1.39 to 1.41 | 1,671.36 x 1,202.04 um, 2,009,042 um2, core 1.400:1 |
+| bus outputs at the chip's load | 0.55 pF (specification), within the kit's slew and capacitance limits | `sg13g2_buf_8` beside each pin; `s_axi_rdata[0]` slew 0.454 ns at the slow corner into 0.555 pF (limit 2.507 ns); no slew or capacitance miss at any pin |
+| `scan_en` insertion delay, slow corner | at most 2.5 ns (specification) | 2.036 ns, extracted (own check); fast corner 0.837 ns; `shift` setup +16.64 ns and hold +1.009 ns (slow), +0.396 ns (fast) from `scan_en` |
 | signals on Metal1 to Metal5, nothing on TopMetal2 | | 0 shapes on TopMetal2 (own check), top routing layer Metal5 |
 | power grid | Metal5 and TopMetal1 | Metal5 stripe pairs over the rails every 75.6 um, TopMetal1 supply pins, Metal5 over each SRAM |
-| static IR drop | 3% per rail | 0.675 mV (0.056%) worst, with the assumed TopMetal2 feed points |
+| static IR drop | 3% per rail | 1.413 mV (0.118%) worst, with the assumed TopMetal2 feed points |
 | DRC and LVS | clean, no waiver | DRC clean, LVS clean |
 | scan | 8 chains, shift at 25 MHz | 831 to 834 flip-flops a chain, shift simulation passes on all 8 chains of the final netlist |
 | coverage | 90% of lines and branches | 99.26% and 98.61% |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
-| power, sustained workload | | 29.5 mW at the typical corner (clock 13.8 mW) |
+| power, sustained workload | | 30.5 mW (clock 14.8 mW) at the typical corner |
 
-Runs are listed in `runs/runs.csv`, with a record of each in `runs/`. The closure runs and the release run are described in `runs/closure.rst`, the first full pass in `runs/first_full_pass.rst`.
+Runs are listed in `runs/runs.csv`, with a record of each in `runs/`. Release 1.1 is described in `runs/release_1_1.rst`, the closure runs and release 1.0 in `runs/closure.rst`, the first full pass in `runs/first_full_pass.rst`.
+
+<img src="runs/place_units.png" width="420" alt="placement coloured by unit">
+
+Placement of run release-4 coloured by unit (`make images`). The filter engine fills the south-west, channels 2, 5 and 7 stand in the north-west around `u_corr_ram`, since the regions are guides and not fences, and the other channels fill the east half, with the NCO mapper's rate bus and load registers (black) running through them. Grey cells are buffers and ties, whose names carry no unit. The five SRAMs are outlined, with their pin edges marked.
 
 ## Closed and open
 
 Closed: the specification and review table (`doc/`), the bit-exact reference model and its tests, the RTL at full size, the testbench against the model (12 runs), coverage and mutants, constraints for `func` and `shift`, synthesis, the frozen outline, floorplan, power grid with core Metal5 stripes, scan stitching, the clock tree with its trunk and clock nets on Metal4 and Metal5, decaps (1.49 nF), routing, antenna repair, the post-route repair stage, GDS, the hand-off views, and every sign-off check. The pending list (`signoff/pending`) is empty.
 
-Open: the commit after the release (6e2806e) moves the repair stage's skew padding inside its incremental global-route round and runs a copy of the stage's script. The release run inserted no padding buffer, and the change was run on full-1's layout (runs B and C, identical results) but not through a whole `make signoff`.
+Open: nothing of the release. Items that were listed after release 1.0 (port drivers, `scan_en` timing, the Liberty models for hold, the margin on the worst paths and the placement pictures) are closed in release 1.1, and the change of 6e2806e (skew padding inside the incremental global-route round) ran through the whole `make signoff` of run release-4.
 
 Mutant survivors, which no legal test can reach at 8 channels:
 
@@ -48,8 +54,9 @@ Weaknesses seen and left:
 - The floorplan regions are placement guides, not fences (GPL-0301 with fences).
 - The flow's own grid analysis, which orders the decap placement, reads the layer resistances from the platform's RC setup (Metal1 1.367 ohm/sq instead of the kit's 0.135), so the decaps fill the free sites in a slightly wrong order. The sign-off IR drop is not affected.
 - Port registers for `fe_tick` and `bist_done` stand 730 um and 575 um from their pins. Their budgets are met.
-- Most outputs are driven from a hold delay cell, a weak driver. The integration notes give the load that the chip may hang on them.
-- `scan_en` reaches its last load through about 50 buffers, 19.7 ns at the slow corner. Neither mode times a change of `scan_en`, so the test program keeps it 20 ns clear of a shift edge (integration notes).
+- The flow loads the slow and fast corners in one session, where OpenSTA gives `clk_ctrl_out` the slow corner's latency up to the divider at the fast corner too (2.589 ns against 1.282 ns with the fast corner alone, at the tree step of run release-2). The flow's constraints therefore leave the bus output hold to sign-off, and no repair step sees it. It is met at sign-off with +0.270 ns at the fast corner (`s_axi_rdata[1]`, run release-4).
+- The Liberty models carry no OCV derate, and the early model shifts only the clock-to-output delay tables, not the output slew tables, which is exact only while each output has one path per transition (as today). The `clk_ctrl_out` early figures agree with the layout to 1.0 ps, at the 1 ps limit of the read-back.
+- No Liberty model of the `shift` mode is delivered.
 - The kit's fast SRAM model is characterized at -55 C, the standard cells' at -40 C.
 
 ## Use
@@ -62,15 +69,25 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests, the four-state reset check, `signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the scan chains stitched (it stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check (outline, utilization, keep-outs, pin sides, macro orientation, region densities, routing layers and the scan chains), and `signoff run --early` on the placed database.
 
-`make signoff` builds the layout from a clean checkout, synthesis to GDS and then the post-route repair (`make eco`, which repairs slew, setup and hold on sign-off's own extraction and pads the earliest clock sinks), runs the floorplan check and `signoff run signoff/vdll.toml` on the repaired layout, then the project's own checks, and fails if any of them fails. The own checks cover what the sign-off command does not measure: the scan shift simulation through all 8 chains on the final netlist (`scripts/scan_shift.sh`, Icarus), the four-state reset simulation (`scripts/xcheck_reset.sh`), clock insertion delay and skew on the extracted layout at each corner (`scripts/check_clock.tcl`), utilization and region densities (`scripts/check_layout.tcl`), nothing on TopMetal2 and the TM2.bR spacing (`scripts/check_tm2.py`), and the IR-drop feed points against the layout (`scripts/power_sources.tcl`, which writes `signoff/vdll.power.toml`). The SDC sets no clock-path slew limit, so no own clock-slew check is run. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `FLOW_VARIANT` selects the build folder (default `base`).
+`make signoff` builds the layout from a clean checkout, synthesis to GDS and then the post-route repair (`make eco`, which repairs slew, setup and hold on sign-off's own extraction and pads the earliest clock sinks), runs the floorplan check and `signoff run signoff/vdll.toml` on the repaired layout, then the project's own checks, and fails if any of them fails. The own checks cover what the sign-off command does not measure: the scan shift simulation through all 8 chains on the final netlist (`scripts/scan_shift.sh`, Icarus), the four-state reset simulation (`scripts/xcheck_reset.sh`), clock insertion delay and skew and the `scan_en` insertion delay on the extracted layout at each corner (`scripts/check_clock.tcl`), utilization and region densities (`scripts/check_layout.tcl`), nothing on TopMetal2 and the TM2.bR spacing (`scripts/check_tm2.py`), and the IR-drop feed points against the layout (`scripts/power_sources.tcl`, which writes `signoff/vdll.power.toml`). The SDC sets no clock-path slew limit, so no own clock-slew check is run. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `FLOW_VARIANT` selects the build folder (default `base`).
 
-`make views` builds the hand-off views of the repaired layout into `build/views` (GDS, LEF abstract, netlists, SPEF and Liberty at the slow and fast corners, a standalone SDC for each mode), reads each back and compares it with the block's own figures. The integration notes (`doc/integration.rst`) describe them.
+`make views` builds the hand-off views of the repaired layout into `build/views` (GDS, LEF abstract, netlists, SPEF at the slow and fast corners, an early and a late Liberty model at each of them, a standalone SDC for each mode), reads each back and compares it with the block's own figures. The integration notes (`doc/integration.rst`) describe them.
 
-Other targets: `make synth`, `floorplan`, `place`, `report-place`, `images`, `cts`, `report-cts`, `route`, `finish`, `images-final` and `eco`. Test vectors are regenerated with `python3 tests/cases/gen_vectors.py` and the program ROM with `python3 -m model.assembler`. `build/` may be a link to a folder outside the checkout.
+Other targets: `make synth`, `floorplan`, `place`, `report-place`, `images` (placement pictures, one coloured by unit), `cts`, `report-cts`, `route`, `finish`, `images-final` and `eco`. `scripts/report_margin.tcl` prints the figures of the release record (driver, slew and hold of `s_axi_rdata[0]`, the two former worst paths, `scan_en` in `shift`) from an extracted layout, one corner a session. Test vectors are regenerated with `python3 tests/cases/gen_vectors.py` and the program ROM with `python3 -m model.assembler`. `build/` may be a link to a folder outside the checkout.
+
+## Release 1.1
+
+Release 1.1 is commit 031cb3e, signed off by run release-4 on 2026-12-25: a clean checkout with an empty `build/`, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` in 2 h 12 min, which wrote `runs/signoff.csv`. `signoff run --release` passed on the same layout, and `make views VIEWS_VARIANT=base_eco` built every view, with 33 of 33 read-back comparisons passing. The RTL and every target are those of release 1.0. What changed:
+
+- Every switching output is driven by a buffer beside its pin, with any hold delay ahead of it, and the north-edge outputs are timed with 0.55 pF, the derived load of the bus to the processor. `s_axi_rdata[0]`: driven by `sg13g2_buf_8` beside its pin in place of a delay cell, its slew into 0.55 pF is 0.454 ns at the slow corner (release-1's delay cell at the same load: 3.56 ns, over the kit's 2.507 ns), and its output hold at the fast corner is +0.359 ns (release-1, into 10 fF: +1.438 ns).
+- `scan_en` is a tree built by location from its pin, with 2.036 ns of insertion at the slow corner, and the `shift` mode times a change of it with its port budget.
+- Each corner has an early and a late Liberty model, so the chip times hold on the earliest clock-to-output delays. The earliest clock-to-output of `s_axi_rdata[0]` at the fast corner reads 1.3276 ns in the early model against 1.3282 ns on the layout.
+- Hold is repaired at the endpoint first and setup to 0.2 ns of slack. The worst setup slack went from +0.047 ns (release-1) to +0.225 ns, channel 6's accumulate path from +0.047 ns to +1.065 ns and the engine's `loop_word[124]` from +0.063 ns to +0.332 ns.
+- The placement pictures come from this run, one of them coloured by unit.
 
 ## Release 1.0
 
-Release 1.0 is commit fb9e402, signed off by run release-1 on 2026-12-25. The checkout was cloned at 957b738 with an empty `build/`, and fb9e402, which changes only the post-route repair script, was pulled in while the flow was still in placement, ahead of the repair stage, which is the first to read that script. `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` took 2 h 15 min (synthesis to GDS, repair, sign-off and own checks) and wrote `runs/signoff.csv`. `make views VIEWS_VARIANT=base_eco` built every view and all 27 read-back comparisons passed. The exit criteria stand as follows: sign-off passes at the slow and fast corners (and typical); the accumulator loop meets setup with +2.375 ns and no multicycle path or retiming; insertion delay 2.522 ns and skew 0.365 ns at the slow corner; the sustained workload takes 3,089 cycles per update against 6,000.
+Release 1.0 is commit fb9e402, signed off by run release-1 on 2026-12-25 (`runs/closure.rst`).
 
 ## RTL freeze
 
