@@ -92,7 +92,7 @@ Figures of the repair changes on the extracted layout of release-2 (``scripts/re
 Release run
 -----------
 
-Run release-4 cloned the repository at 031cb3e into an empty folder beside the project and ran ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8``, 2 h 12 min from synthesis to the last own check. It ended SIGNOFF PASS with 29 checks passed and the lock compared (frozen, rebuilt, levels and faults not applicable, record written by this run), and every own script passed: feed points, scan shift simulation through all 8 chains, four-state reset simulation, the clock check at both corners (now with the ``scan_en`` insertion), utilization and region densities, and TopMetal2. ``make views VIEWS_VARIANT=base_eco`` passed 33 of 33 read-back comparisons. A first ``signoff run --release``, started while the make was still in sign-off, compared the new figures with the release-1 row of ``runs/signoff.csv`` and failed only its record check (setup 0.225 ns recorded as 0.047 ns, among others). It was run again once the record had been written.
+Run release-4 cloned the repository at 031cb3e into an empty folder beside the project and ran ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8``, 2 h 12 min from synthesis to the last own check. It ended SIGNOFF PASS with 29 checks passed and the lock compared (frozen, rebuilt, levels and faults not applicable, record written by this run), and every own script passed: feed points, scan shift simulation through all 8 chains, four-state reset simulation, the clock check at both corners (now with the ``scan_en`` insertion), utilization and region densities, and TopMetal2. ``make views VIEWS_VARIANT=base_eco`` passed 33 of 33 read-back comparisons. A first ``signoff run --release``, started while the make was still in sign-off, compared the new figures with the release-1 row of ``runs/signoff.csv`` and failed only its record check (setup 0.225 ns recorded as 0.047 ns, among others). Run again once the record had been written, it passed with 30 checks, the record included.
 
 Global routing gave 0 overflow and, after repair, +0.104 ns of setup and +0.050 ns of hold on the flow's estimates. Before its own repair, the repair stage read +0.014 ns of setup and -0.066 ns of hold on sign-off's extraction (release-2: -0.816 ns and -0.171 ns, most of it at the bus outputs), and it gave 363 endpoints a delay cell and sized up no driver.
 
