@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 RESULTS = build/flow/results/ihp-sg13g2/vdll/$(FLOW_VARIANT)
 REPORTS = build/flow/reports/ihp-sg13g2/vdll/$(FLOW_VARIANT)
 
-.PHONY: ci test report-place report-cts synth floorplan place cts route finish global-place check early images images-final eco signoff clean
+.PHONY: ci test power-estimate report-place report-cts synth floorplan place cts route finish global-place check early images images-final eco signoff clean
 
 ci: test check early
 
@@ -44,6 +44,15 @@ eco: finish
 # sign-off judges the repaired layout
 signoff: eco check
 	bash scripts/signoff.sh $(RESULTS)_eco $(FLOW_VARIANT)_eco
+
+# the flow's power estimate on the workload's activity, by group and unit, at the tree stage or later
+# (POWER_STAGE names the database: 4_cts, 5_1_grt, 6_final)
+POWER_STAGE ?= 4_cts
+POWER_OUT = build/power/$(FLOW_VARIANT)_$(POWER_STAGE)
+power-estimate:
+	bash scripts/power_estimate.sh $(RESULTS)/$(POWER_STAGE).odb $(POWER_OUT)
+	STRUCTURE_ODB=$(RESULTS)/$(POWER_STAGE).odb STRUCTURE_OUT=$(POWER_OUT)/structure openroad -no_init -no_splash -exit scripts/clock_structure.tcl
+	python3 scripts/power_breakdown.py $(POWER_OUT)/instances.tsv $(POWER_OUT)/structure $(POWER_OUT)/workload.saif --out $(POWER_OUT)/breakdown.txt
 
 clean:
 	$(ORFS) clean_all

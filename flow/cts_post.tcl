@@ -4,10 +4,13 @@ source flow/clock_trim.tcl
 source flow/clock_trunk.tcl
 source flow/hold_endpoints.tcl
 source flow/port_buffers.tcl
+source flow/clock_size.tcl
 place_divider_gate
 attach_macro_clocks
 split_clock_fanout
 buffer_clock_port
+estimate_parasitics -placement
+size_clock_leaves sg13g2_buf_4 0.045
 
 # insertion target and skew window at the slow corner, in ns
 estimate_parasitics -placement
