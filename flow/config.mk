@@ -60,10 +60,10 @@ export CAP_MARGIN = 30
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 # CTS_ARGS replaces the flow's own flags, so the two settings above are repeated in it.
-# Clock buffers: left to itself the tree builder characterized and built with sg13g2_buf_16 alone (2,067 of
-# them on release 1.1's layout, 48% of its power in the clock network) and added 93 dummy loads. The tree is
-# built from sg13g2_buf_4 and sg13g2_buf_8 with no dummy loads; flow/clock_size.tcl then sizes the leaves
-# and delay chains (trials p1 to p12, release 1.2 record).
+# Clock buffers: left to itself the tree builder characterized and built with sg13g2_buf_16 alone (2,067
+# of the 2,069 clock buffers of release 1.1's tree, 48% of the block's power in the clock network) and added
+# 296 dummy loads. The tree is built from sg13g2_buf_4 and sg13g2_buf_8 with no dummy loads, and
+# flow/clock_size.tcl then sizes the leaves (trials p1 to p13, release 1.2 record).
 CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
     -sink_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_size 8 -macro_clustering_max_diameter 100 -balance_levels \

@@ -5,8 +5,8 @@
 # registers below it), DIR/sinks.tsv (each clock pin and the gate above it, or - for none) and
 # DIR/origins.tsv (each cell that the flow added outside the clock network, with the nearest cell of the
 # netlist that drives it, through other added cells; - where none does).
-# Classes: trunk (the chain from the port to the first net that branches, and the chains of single-load
-# buffers that follow it), upper (ungated buffers below the trunk), gate, lower (buffers below a gate).
+# Classes: trunk (the chain from the port to the first net that branches), upper (ungated buffers below
+# it), gate, lower (buffers below a gate); the driver column names the clock cell that drives each one.
 read_db $::env(STRUCTURE_ODB)
 set out $::env(STRUCTURE_OUT)
 file mkdir $out
@@ -19,7 +19,7 @@ if {$port eq "NULL"} {
 set cells [open $out/clock_cells.tsv w]
 set gates [open $out/gates.tsv w]
 set sinks [open $out/sinks.tsv w]
-puts $cells "instance\tmaster\tclass\tgate\tdepth\tloads"
+puts $cells "instance\tmaster\tclass\tgate\tdepth\tloads\tdriver"
 puts $gates "gate\tgclk_net\tparent_gate\tdepth"
 puts $sinks "instance\tpin\tmaster\tgate"
 
@@ -29,6 +29,8 @@ set seen {}
 set counts {trunk 0 upper 0 gate 0 lower 0 sinks 0}
 while {[llength $work]} {
     lassign [lindex $work 0] net gate depth trunk
+    set driver_term [$net getFirstOutput]
+    set driver [expr {$driver_term eq "NULL" ? "-" : [[$driver_term getInst] getName]}]
     set work [lrange $work 1 end]
     if {[dict exists $seen [$net getName]]} {
         error "clock net [$net getName] reached twice"
@@ -70,7 +72,7 @@ while {[llength $work]} {
                 set class upper
             }
             dict incr counts $class
-            puts $cells "[$inst getName]\t$master\t$class\t$gate\t[expr {$depth + 1}]\t$fanout"
+            puts $cells "[$inst getName]\t$master\t$class\t$gate\t[expr {$depth + 1}]\t$fanout\t$driver"
             if {$output ne "NULL"} {
                 lappend work [list $output $gate [expr {$depth + 1}] $next_trunk]
             }
@@ -78,7 +80,7 @@ while {[llength $work]} {
             set output [[$inst findITerm GCLK] getNet]
             set fanout [expr {$output eq "NULL" ? 0 : [llength [$output getITerms]] - 1}]
             dict incr counts gate
-            puts $cells "[$inst getName]\t$master\tgate\t$gate\t[expr {$depth + 1}]\t$fanout"
+            puts $cells "[$inst getName]\t$master\tgate\t$gate\t[expr {$depth + 1}]\t$fanout\t$driver"
             if {$output ne "NULL"} {
                 puts $gates "[$inst getName]\t[$output getName]\t$gate\t[expr {$depth + 1}]"
                 lappend work [list $output [$inst getName] [expr {$depth + 1}] 0]

@@ -92,12 +92,24 @@ def main():
     gates = {plain(r["gate"]): r for r in read_tsv(args.structure + "/gates.tsv")}
     sinks = read_tsv(args.structure + "/sinks.tsv")
     origins = {plain(r["instance"]): plain(r["origin"]) for r in read_tsv(args.structure + "/origins.tsv")}
+    # the trunk: every ungated buffer on the way from the port to the register tree's root and to the
+    # divider's gate, which stand at the trunk's end
+    trunk = set()
+    for end in [name for name in cells if name == "clkbuf_0_clk_core_regs" or name.startswith("u_clock_divider.")]:
+        name = cells[end].get("driver", "-")
+        name = plain(name) if name else "-"
+        while name in cells and cells[name]["class"] in ("trunk", "upper"):
+            trunk.add(name)
+            name = plain(cells[name].get("driver", "-") or "-")
+        if end == "clkbuf_0_clk_core_regs":
+            trunk.add(end)
     toggles = read_saif(args.saif)
     if "clk_core" not in toggles:
         sys.exit("power_breakdown: no clk_core toggles in %s" % args.saif)
     cycles = toggles["clk_core"] / 2.0
 
     by_unit = collections.defaultdict(float)
+    by_unit_group = collections.defaultdict(float)
     by_group = collections.defaultdict(float)
     group_count = collections.Counter()
     unplaced = []
@@ -111,6 +123,8 @@ def main():
             entry = cells[name]
             group = {"trunk": "clock: trunk", "upper": "clock: tree above the gates", "gate": "clock: gates",
                      "lower": "clock: branches below the gates"}[entry["class"]]
+            if name in trunk:
+                group = "clock: trunk"
             if entry["class"] == "gate":
                 unit = unit_of(name)
             elif entry["class"] == "lower":
@@ -130,7 +144,7 @@ def main():
             if unit is None and name in origins:
                 origin = origins[name]
                 if origin == "-":
-                    unit = "test (scan enable tree) and ports" if name.startswith("scan_enable") else "undriven"
+                    unit = "test (scan enable tree)" if name.startswith("scan_enable") else "ports (cells driven from an input port)"
                 else:
                     unit = unit_of(origin)
             if unit is None and re.match(r"(input|output|portbuf|port_buffer|clkbuf_ctrl|hold_port)", name):
@@ -139,6 +153,7 @@ def main():
             unplaced.append(name)
             unit = "other (top level)"
         by_unit[unit] += watts
+        by_unit_group[(unit, group)] += watts
         by_group[group] += watts
         group_count[group] += 1
 
@@ -152,6 +167,13 @@ def main():
     lines.append("by unit")
     for unit, watts in sorted(by_unit.items(), key=lambda item: -item[1]):
         lines.append("  %-46s %8.3f mW %5.1f%%" % (unit, watts * 1e3, 100 * watts / total))
+
+    lines.append("")
+    lines.append("by unit and group (mW)")
+    for unit, watts in sorted(by_unit.items(), key=lambda item: -item[1]):
+        parts = ["%s %.3f" % (group, by_unit_group[(unit, group)] * 1e3)
+                 for group in sorted(by_group, key=lambda g: -by_group[g]) if by_unit_group[(unit, group)] > 0]
+        lines.append("  %-46s %s" % (unit, "; ".join(parts)))
 
     # gates: open time from the toggles of each gate's output net
     below = collections.Counter()

@@ -1,6 +1,7 @@
 # usage: REPORT_CORNER=slow|fast REPORT_ODB=... REPORT_SPEF=... openroad -no_init -exit scripts/report_margin.tcl
 # Hand-off figures of one corner on an extracted layout: the driver, slew and load of s_axi_rdata[0], output
-# hold at the bus, the slack of the two paths named in run record release-2, and the worst slack.
+# hold at the bus, the slack of the two paths named in run record release-2, the accumulator loop, and the
+# worst slack.
 set corner $::env(REPORT_CORNER)
 set corners {
     slow {cells slow_1p08V_125C srams slow_1p08V_125C}
@@ -53,6 +54,23 @@ foreach {label pins} [list accumulator $accumulator loop_word $loop_word] {
     puts "endpoint $label [get_full_name $pins] setup slack [format %.3f [get_property $pins slack_max]]"
     report_checks -path_delay max -to $pins -fields {slew cap fanout} -digits 3
 }
+# the accumulator loop (exit criterion 2): the worst setup slack into any bit of the engine's 72-bit
+# accumulator, and the path from its bit 0 to its bit 63
+set accumulator_pins [get_pins -quiet {u_engine.accumulator[*]$_DFF*/D}]
+if {[llength $accumulator_pins] != 72} {
+    puts "Error: [llength $accumulator_pins] accumulator D pins found, 72 expected"
+    exit 1
+}
+set worst ""
+foreach pin $accumulator_pins {
+    set slack [get_property $pin slack_max]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name $pin]]
+    }
+}
+puts "accumulator loop: worst setup slack [format %.3f [lindex $worst 0]] ns into [lindex $worst 1]"
+report_checks -path_delay max -through [get_pins {u_engine.accumulator[0]$_DFF*/Q}] \
+    -to [get_pins {u_engine.accumulator[63]$_DFF*/D}] -digits 3 -format end
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
