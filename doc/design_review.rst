@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, and the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, and the power review of release 1.1 found R23. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,8 @@ The plan was reviewed against the requirements before any design work, by workin
      - low
      - The flow's constraints leave the bus output hold to sign-off, which times it one corner at a time.
      - sign-off output hold in ``func`` at the fast corner, run release-4
+   * - R23
+     - The tree builder, left to choose, built the clock tree from ``sg13g2_buf_16`` (2,067 of the 2,069 clock buffers on release 1.1's tree stage, with 296 dummy loads beside them), and gave every buffer of a gated branch the branch root's size. A leaf that clocks four registers then toggles 17 fF of its own input and a share of the net above it, and the clock network drew 48% of the block's power.
+     - medium
+     - The tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` without dummy loads, and every leaf buffer with less than 45 fF of load is an ``sg13g2_buf_4``, ahead of the trims that restore insertion delay and skew.
+     - sign-off power, clock, slack and electrical checks and the project's clock check, run release-5

@@ -3,7 +3,7 @@ Integration notes
 
 Icefield-VDLL is handed to chip integration as one hard block, ``vdll_top``, of 1,671.36 x 1,202.04 um on IHP SG13G2. It contains five single-port SRAMs, has one supply pair on TopMetal1 and 150 signal pins, and leaves TopMetal2 to the chip.
 
-The figures come from run release-4 (commit 031cb3e, release 1.1), which is signed off, unless another run is named.
+The figures come from run release-5 (commit 75b8a16, release 1.2), which is signed off, unless another run is named.
 
 Hand-off views
 --------------
@@ -35,7 +35,7 @@ Hand-off views
      - slow, fast, each early and late
      - timing models of the block from the extracted layout, for min and max analysis
 
-Each corner has a pair of Liberty models of the ``func`` mode, written in a timing session that holds that corner alone, so the fast models carry the fast clock-to-output delays. ``vdll_top_CORNER_late.lib`` carries the latest clock-to-output delays and ``vdll_top_CORNER_early.lib`` the earliest, and both carry the same setup and hold checks and the clock tree's minimum and maximum insertion. The chip reads the pair as the minimum and maximum libraries of the corner (``read_liberty -min`` for the early model, ``-max`` for the late one) with propagated clocks, so setup is timed on the late delays and hold on the early ones. The models are written without OCV derates, so the chip applies its own. At the fast corner the earliest clock-to-output of ``s_axi_rdata[0]`` into 0.55 pF is 1.3276 ns in the early model and 1.3282 ns on the layout. No typical-corner view is delivered. The netlist instantiates the kit's SRAM macros, so a flat analysis with the netlist and SPEF needs the kit's SRAM views as well (see SRAM models).
+Each corner has a pair of Liberty models of the ``func`` mode, written in a timing session that holds that corner alone, so the fast models carry the fast clock-to-output delays. ``vdll_top_CORNER_late.lib`` carries the latest clock-to-output delays and ``vdll_top_CORNER_early.lib`` the earliest, and both carry the same setup and hold checks and the clock tree's minimum and maximum insertion. The chip reads the pair as the minimum and maximum libraries of the corner (``read_liberty -min`` for the early model, ``-max`` for the late one) with propagated clocks, so setup is timed on the late delays and hold on the early ones. The models are written without OCV derates, so the chip applies its own. At the fast corner the earliest clock-to-output of ``s_axi_rdata[0]`` into 0.55 pF is 1.3407 ns in the early model and 1.3413 ns on the layout. No typical-corner view is delivered. The netlist instantiates the kit's SRAM macros, so a flat analysis with the netlist and SPEF needs the kit's SRAM views as well (see SRAM models).
 
 The Liberty models must be timed with propagated clocks, because their arcs include the block's clock tree. With an ideal clock OpenSTA moves every arc by the tree's delay, and in the read-back a setup of -1.52 ns then read +0.14 ns. The models are written with ``clk_core`` as their only clock, so every bus arc counts from ``clk_core``. The block uses only the edges that the divider passes, so the chip declares the generated clock on ``clk_ctrl_out`` (``-edges {1 2 5}`` of ``clk_core``) and a setup multicycle of 2 with a hold multicycle of 1, counted in ``clk_core`` cycles, on the bus paths. No Liberty model of the ``shift`` mode is delivered.
 
@@ -93,20 +93,20 @@ The table gives the arrival of the clock after its edge at the ``clk_core`` pin,
      - slow corner
      - fast corner
    * - mean arrival at the ``clk_core`` registers
-     - 2.193 ns
-     - 1.002 ns
+     - 2.269 ns
+     - 0.974 ns
    * - mean arrival at the ``clk_ctrl`` registers
-     - 2.181 ns
-     - 0.979 ns
+     - 2.267 ns
+     - 0.974 ns
    * - latest register or SRAM clock pin
-     - 2.486 ns
-     - 1.137 ns
+     - 2.638 ns
+     - 1.123 ns
    * - skew over all register and SRAM clock pins
-     - 0.357 ns
-     - 0.163 ns
+     - 0.542 ns
+     - 0.237 ns
    * - rising edge of ``clk_ctrl_out`` at its pin, at 0.55 pF, without derates
-     - 1.895 ns
-     - 0.848 ns
+     - 1.995 ns
+     - 0.860 ns
 
 Forwarded control clock
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,7 +256,7 @@ The chip's drop from its pads to the feed points adds to the block's, so the 3% 
      - 1.6% of it
      - 35.4 mV (2.951%)
 
-In run release-1, with the core Metal5 stripes, the worst static drop was 0.675 mV (0.056%), 1.9% of the 3% limit. Both drops are estimates. They rest on the assumed feed points, on typical-corner power, and on the SRAMs' abstract LEF views, which draw each macro's current at its supply pins and leave out its internal grid.
+With the core Metal5 stripes the worst static drop was 0.675 mV (0.056%) in run release-1, 1.413 mV (0.118%) in run release-4 (release 1.1) and 0.854 mV (0.071%) in run release-5 (release 1.2), at 22.9 mW, 2.4% of the 3% limit. The worst point of release 1.1 (read on run r11b, a rebuild of release-4's layout with the same 1.413 mV) and of release-5 is the same row segment at (634, 680) um on ``VDD``, where the tree builder placed three of its delay-chain buffers side by side in release-4 (``sg13g2_buf_16``, 24 uW each, 75 uW within 30 um of rail) and four in release-5 (``sg13g2_buf_8``, 12 uW each, 49 uW). The drop follows that local current, not the grid: the grid and the feed points are the same in all three runs, and release-1's layout was not rebuilt to read where its worst point lay. These drops are estimates. They rest on the assumed feed points, on typical-corner power, and on the SRAMs' abstract LEF views, which draw each macro's current at its supply pins and leave out its internal grid.
 
 Scan
 ----
@@ -284,7 +284,7 @@ The block is fully scanned. All its registers are scan flip-flops on rising edge
 
 ``scan_en`` is the test enable of all clock gates, so in shift the gates are open and ``clk_ctrl`` equals ``clk_core``. ``test_mode`` bypasses the reset synchronizers (see Resets). For capture ``scan_en`` falls with ``test_mode`` still high. Capture is not timed as a mode of its own, since its paths are the functional ones, timed in ``func``. The read registers at the SRAM pins capture the macros' outputs, which a pattern generator that treats the macros as black boxes must take as unknown.
 
-``scan_en`` reaches every flip-flop's scan enable and every clock gate's test enable through a tree built from its pin, and its last load 2.036 ns after the pin at the slow corner and 0.837 ns at the fast one, on sign-off's extraction. The ``shift`` mode times a change of it against the shift clock with half the period outside the block (see Port budgets), so the test program must change ``scan_en`` no earlier than a ``clk_core`` edge at the block's registers and no later than 20 ns after it, and the change then acts at the next edge. The slowest load still has 16.64 ns of setup slack at the slow corner in that window.
+``scan_en`` reaches every flip-flop's scan enable and every clock gate's test enable through a tree built from its pin, and its last load 2.014 ns after the pin at the slow corner and 0.849 ns at the fast one, on sign-off's extraction. The ``shift`` mode times a change of it against the shift clock with half the period outside the block (see Port budgets), so the test program must change ``scan_en`` no earlier than a ``clk_core`` edge at the block's registers and no later than 20 ns after it, and the change then acts at the next edge. The slowest load still has 16.54 ns of setup slack at the slow corner in that window.
 
 The chains are stitched by location after the first global placement. The flip-flops, sorted by x, are cut into eight strips of equal count, and chain 0 serves the westernmost. Within its strip a chain runs north through the west half and back south through the east half, in horizontal bands 12 um high that it crosses alternately east and west, so that it starts and ends near the scan pins on the south edge. A synchronizer's first stage is always followed by its second stage. The strips are cut on that early placement, so in the final layout the chains overlap in x.
 
@@ -352,4 +352,4 @@ The kit's fast SRAM Liberty is characterized at -55 C, while the standard cells'
 
 The RTL holds no model for the macros. ``rtl/vdll_sram_256x32.sv`` and ``rtl/vdll_sram_256x64.sv`` are the wrappers that instantiate the kit macro with ``A_DLY`` tied high, add the BIST guard cycles and the read capture register. Simulations of the RTL and of the netlists use the kit's Verilog model compiled with ``FUNCTIONAL`` defined. That model is a zero-delay behavioural memory without timing checks. It selects the BIST port while ``A_BIST_EN`` is high, holds its output between reads, and starts from unknown contents.
 
-Figures that rest on the SRAMs' typical Liberty or on their abstract views are estimates. These are the block's power (29.5 mW, of which the macros 3.0 mW) and IR drop. Setup and hold at the slow and fast corners rest on the kit's characterized Liberty at those corners.
+Figures that rest on the SRAMs' typical Liberty or on their abstract views are estimates. These are the block's power (22.9 mW in run release-5, of which the macros 3.0 mW) and IR drop. Setup and hold at the slow and fast corners rest on the kit's characterized Liberty at those corners.

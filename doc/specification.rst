@@ -203,7 +203,212 @@ Clock tree
 
 The insertion delay must be at most 2.7 ns and the skew at most 0.6 ns at the slow corner, macro clock pins included. The budget is about 1.0 ns for the trunk, 0.8 ns for the balanced levels and 0.6 ns for gates and leaves.
 
+The tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with ``sg13g2_buf_16`` only at the clock port, in the two delay stages ahead of the register tree's root and in the three repeaters that carry ``clk_ctrl`` from the divider to the bus slave, and without dummy loads. Every leaf buffer, one that drives register clock pins only, is an ``sg13g2_buf_4`` wherever its load on the placement estimate is below 45 fF. A clock buffer toggles its own input capacitance and its share of the net above it in every cycle its branch runs, so the buffer sizes set most of the clock network's power (Power). The tree builder's delay chains keep ``sg13g2_buf_8``: a chain of ``sg13g2_buf_4`` delays each stage more on the same wire, and put the latest registers 0.4 ns later.
+
 Every clock net is routed on Metal4 and Metal5, and only the pin access of each sink reaches the lower layers. The trunk and the ungated upper levels carry a rule of 0.40 um width and 0.42 um spacing. The tree builder balances ``clk_ctrl`` against the latest ``clk_core`` branches with a chain of delay buffers, so the chain is shortened until the latest ``clk_ctrl`` register arrives no later than nine tenths of the ``clk_core`` registers. Placement estimates put the spread of the arrivals about 0.07 ns below the extracted figure, so the final balance is made after routing, on the sign-off extraction of the slow corner: the ``clk_ctrl`` chain is trimmed to the 99th percentile of ``clk_core``, and the sinks more than 0.55 ns ahead of the latest get a buffer in front of their leaf, or in front of their own pins where their leaf also drives later sinks.
+
+Power
+-----
+
+Power is judged at the typical corner (1.20 V, 25 C) on the bench's sustained workload, with every pin's activity from a simulation of the final netlist and the sign-off extraction (sign-off's power check). Release 1.2 must draw at most 24.4 mW, 20% below release 1.1's 30.47 mW (run release-4), with every other target held.
+
+The flow's estimate (``make power-estimate``) runs the same workload on the netlist of any database from the clock tree stage on, with placement parasitics or a given SPEF. ``scripts/clock_structure.tcl`` traces the clock network from the ``clk_core`` port, and ``scripts/power_breakdown.py`` splits a table of instance power by unit and group along it. On release 1.1's layout (run r11b) the estimate read 30.60 mW at the tree stage and 30.47 mW on the final layout with sign-off's typical extraction, against sign-off's 30.47 mW; on release 1.2's layout it read 23.05 mW at the tree stage and 22.87 mW on the final one, against sign-off's 22.88 mW (run release-5).
+
+Workload and flight
+~~~~~~~~~~~~~~~~~~~
+
+The workload gives a tick every 8,000 core cycles (58.2 us), eight ticks in its 72,486 cycles. In flight the tick comes every 1 ms, 137,500 cycles. The engine runs one update of 3,089 cycles a tick, so it is busy 38.6% of the workload's tick spacing and 2.2% of flight's. The channels take a sample every four core cycles in both, so their gates open as often in flight as in the workload. The SRAMs draw internal power only in a cycle with ``A_MEN`` high (their typical Liberty), and every access but the processor's follows a tick. The workload's figure is the one the target is judged on.
+
+For flight, the dynamic power of the engine's and the SRAMs' cells below their clock gates (their gated registers, branches and logic, and the SRAM macros) is scaled by 8,000 / 137,500, and everything else is kept: the tree above the gates, every clock gate and every ungated register run in every cycle in both. This is an estimate, not a simulation of flight. It leaves out the processor's bus traffic, which the workload sets and flight does not, and it assumes the engine's idle logic does not toggle, as the gated registers hold its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - workload (sign-off)
+     - share that follows the tick
+     - flight (estimate)
+   * - 1.1 (run r11b)
+     - 30.47 mW
+     - 7.25 mW
+     - 23.6 mW
+   * - 1.2 (run release-5)
+     - 22.88 mW
+     - 6.51 mW
+     - 16.8 mW
+
+Breakdown by group
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's instance power on each release's final layout, grouped along the traced clock network. The trunk is every buffer from the port to the register tree's root and to the divider's gate; the tree above the gates is every other buffer that no gate covers; the branches are the buffers below a gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1 (run r11b)
+     - release 1.2 (run release-5)
+   * - clock: trunk
+     - 0.353 mW (12 buffers)
+     - 0.213 mW (10 buffers)
+   * - clock: tree above the gates
+     - 9.635 mW (315 buffers, 93 dummy loads)
+     - 4.523 mW (338 buffers)
+   * - clock: gates
+     - 0.545 mW (180)
+     - 0.520 mW (180)
+   * - clock: branches below the gates
+     - 4.218 mW (1,742 buffers, 203 dummy loads)
+     - 1.982 mW (1,748 buffers)
+   * - clock network, total
+     - 14.751 mW (48.4%)
+     - 7.238 mW (31.6%)
+   * - flip-flops and latches
+     - 7.861 mW (6,658)
+     - 7.823 mW (6,658)
+   * - combinational logic, repair buffers and ties
+     - 4.718 mW
+     - 4.688 mW
+   * - hold delay cells
+     - 0.099 mW (1,258)
+     - 0.086 mW (1,047)
+   * - SRAMs
+     - 3.042 mW
+     - 3.042 mW
+   * - total
+     - 30.472 mW
+     - 22.878 mW
+
+In release 1.1, 1,208 of the 1,258 hold delay cells toggle in the workload, and all of them together draw 0.3% of the power, so they are not worth a change.
+
+Breakdown by unit
+~~~~~~~~~~~~~~~~~
+
+A cell that the flow added outside the clock network belongs to the unit of the nearest netlist cell that drives it. A clock buffer below a gate belongs to the gate's unit, and the trunk and the tree above the gates to clocks and resets. The NCO mapper is the channel bank's rate bus, its load tree and the channels' rate word registers; the rest of the program that maps rates runs on the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.1 (run r11b)
+     - release 1.2 (run release-5)
+   * - clocks and resets (trunk, tree above the gates, divider, reset synchronizers)
+     - 10.257 mW
+     - 5.002 mW
+   * - filter engine
+     - 4.164 mW
+     - 3.507 mW
+   * - channels 0 to 7, each
+     - 1.310 to 1.441 mW (10.907 mW together)
+     - 1.134 to 1.256 mW (9.378 mW together)
+   * - channel bank shared logic (sample and tick distribution, dump sequencer)
+     - 0.539 mW
+     - 0.524 mW
+   * - NCO mapper (rate bus and load tree)
+     - 0.038 mW
+     - 0.038 mW
+   * - update control
+     - 0.537 mW
+     - 0.499 mW
+   * - bus slave and register file
+     - 0.295 mW
+     - 0.283 mW
+   * - memory BIST
+     - 0.233 mW
+     - 0.231 mW
+   * - ``u_filt_ram`` (macro, and its wrapper's registers)
+     - 1.550 + 0.214 mW
+     - 1.550 + 0.162 mW
+   * - ``u_sat_ram``
+     - 0.588 + 0.081 mW
+     - 0.588 + 0.063 mW
+   * - ``u_corr_ram``
+     - 0.368 + 0.052 mW
+     - 0.368 + 0.043 mW
+   * - ``u_gain0_ram``
+     - 0.274 + 0.037 mW
+     - 0.274 + 0.033 mW
+   * - ``u_gain1_ram``
+     - 0.263 + 0.034 mW
+     - 0.263 + 0.030 mW
+   * - input port buffers
+     - 0.042 mW
+     - 0.041 mW
+
+Clock gates
+~~~~~~~~~~~
+
+The share of the workload's 72,486 core cycles in which each gate is open, from the toggles of its output (mean over a group of like gates). The RTL and the workload are those of release 1.1 in both releases, and the shares are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - registers below
+     - open
+   * - each channel's three correlator taps (24)
+     - 960
+     - 20.9%
+   * - each channel's code and carrier NCOs (8)
+     - 528
+     - 20.8%
+   * - each channel's mixer (8)
+     - 88
+     - 24.9%
+   * - each channel's dump registers (3), word registers, code and carrier words, code initial state, status, and two configuration gates (80)
+     - 2,496
+     - 0.0% (a few cycles at each tick, or a processor write)
+   * - each channel's C/A chip and half-chip counters (16)
+     - 272
+     - 0.6% and 1.2%
+   * - engine instruction pipeline
+     - 212
+     - 33.5%
+   * - engine fetch
+     - 67
+     - 23.8%
+   * - engine multiplier stage, operands, product, accumulator
+     - 340
+     - 15.4% to 15.5%
+   * - engine round and saturate (3), divider step, quotient and work (3)
+     - 232
+     - 6.9% to 9.5%
+   * - engine issue pipeline (4), seed, numerator, denominator, divisor
+     - 375
+     - 0.1% to 0.3%
+   * - engine RAM access registers (4)
+     - 32
+     - 1.4% to 17.0%
+   * - SRAM read registers (5)
+     - 224
+     - 2.3% to 12.8%
+   * - bus slave and register file (7)
+     - 276
+     - 0.1% to 1.5%
+   * - update control (4)
+     - 80
+     - 0.0% to 17.0%
+   * - channel bank sample registers, rate bus (2)
+     - 41
+     - 24.9% and 0.2%
+   * - memory BIST second operation
+     - 8
+     - 2.1%
+   * - divider (``clk_ctrl``)
+     - 16, and the bus slave's gates
+     - 50.0%
+
+411 flip-flops have no gate above them (2.50 mW in release 1.1): 322 registers loaded in every cycle, such as the channels' sample pipeline (``local_i``, ``local_q``, ``mixed``), the dump sequencer's data and the update control's write data (2.00 mW), and 89 registers with an enable in groups of one to seven bits, below the 8 bits from which synthesis puts in a gate (0.50 mW). Every other register is below one of the 180 gates.
+
+Causes and changes
+~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the clock network drew 48% of the power. The tree builder, left to choose its buffers, characterized with ``sg13g2_buf_16`` alone, so 2,067 of the tree's 2,069 buffers were ``sg13g2_buf_16``, with 296 dummy loads beside them, and it gave every buffer of a gated branch the branch root's size, while 1,740 of the 2,069 buffers drove five loads or fewer (93 drove one). An ``sg13g2_buf_16`` has 17 fF of input and draws about 24 uW at the full clock rate at the typical corner. The tree above the gates, which runs in every cycle, held 315 of them and 93 dummy loads, and 107 of its buffers stood in the delay chains that balance the gates with short branches, the free registers and the SRAMs against the gates with deep ones. Seven of these chain buffers stand on the trunk between the port buffer and the register tree's root: they hold the 411 free registers and the SRAM clock pins back by the latency that the gated registers pass in their gate and their own branch.
+
+Release 1.2 builds the tree from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` without dummy loads, and sizes every leaf with less than 45 fF of load to ``sg13g2_buf_4`` (Clock tree). At the tree stage (trials p1 to p13 in the release 1.2 record) the buffer list alone took the estimate from 30.60 mW to 23.65 mW, and the leaf sizing to 23.05 mW. A tree of ``sg13g2_buf_4`` alone (22.0 mW) and delay chains of ``sg13g2_buf_4`` (22.7 mW) put the latest registers 0.4 to 0.5 ns later on the placement estimate, where the kept tree ended 0.062 ns under the 2.7 ns insertion target after extraction, so neither was kept. The RTL is unchanged: the target is met by the clock structure alone.
+
+What is left is mostly where the function needs it. The tree above the gates (4.52 mW) still runs in every cycle to reach the 180 gates' clock pins, the 411 free registers and the SRAMs, and its delay chains, 122 ``sg13g2_buf_8`` in release 1.2, still balance the gates with short branches against those with deep ones. The flip-flops (7.82 mW) are now the largest group: the correlators' 960 accumulator registers take a sample every four cycles (2.13 mW), and the 411 free registers run in every cycle (2.48 mW). A gate above each channel's sample-rate registers and enables on the free pipeline registers, or one gate above the engine's gates for its idle time, would take more, at the cost of RTL changes that release 1.2 does not make.
+
 
 Power grid
 ----------
@@ -217,7 +422,7 @@ The first TopMetal1 stripe is centred 13.6 um from the core's west edge, moved e
 Sizing of the core Metal5 stripes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block draws 29.5 mW at 1.2 V in the sustained workload, or 24.6 mA in each net over 1.95 mm2 of core (12.6 nA/um2 on average). A stripe collects at most the current of its 75.6 um band over half the 75.6 um between two TopMetal1 stripes of its net, which is 0.036 mA. At the kit's limit of 2 mA per um of Metal5 width (DCCURRENTDENSITY), that needs less than the 0.2 um minimum width even at ten times the average density, so current does not set the width. Each stack serves 18.9 um of rail, about 1 uA against 0.4 mA per cut.
+The stripes were sized when the block drew 29.5 mW at 1.2 V in the sustained workload (run full-1), or 24.6 mA in each net over 1.95 mm2 of core (12.6 nA/um2 on average). Release 1.2 draws 22.9 mW (run release-5), so every current below is about a quarter lower. A stripe collects at most the current of its 75.6 um band over half the 75.6 um between two TopMetal1 stripes of its net, which is 0.036 mA. At the kit's limit of 2 mA per um of Metal5 width (DCCURRENTDENSITY), that needs less than the 0.2 um minimum width even at ten times the average density, so current does not set the width. Each stack serves 18.9 um of rail, about 1 uA against 0.4 mA per cut.
 
 The width is set by the vias and the routing tracks. The rails lie on the 0.42 um Metal5 track grid, so a stripe centred on a rail blocks its own track and one track on each side for any width up to 1.0 um. Beyond that a wire on the second track falls within 0.24 um, the spacing next to a line wider than 0.39 um (rule Mn.e). The pitch is set by the share of Metal5 tracks that the stripes take. One pair every 75.6 um takes 6 of 180 tracks, and matches the TopMetal1 pitch of each net.
 
@@ -251,7 +456,7 @@ The stacks use the kit's single-cut vias with 0.72 um pads (``Via1_XX_s`` to ``V
 Decoupling capacitance
 ----------------------
 
-One clock cycle draws a charge of P / (f V) = 179 pC from the supply at 29.5 mW, 137.5 MHz and 1.2 V (run full-1). The decaps are sized to hold the droop from that charge under 10% of the 1.2 V supply without counting the idle logic's own capacitance, which gives 179 pC / 0.12 V = 1.49 nF. The kit gives no capacitance for its decap cells, so each is counted at 85% of its gate oxide capacitance, from the oxide thickness of the kit's low-voltage models (2.24 nm for n, 1.97 nm for p).
+One clock cycle draws a charge of P / (f V) = 179 pC from the supply at 29.5 mW, 137.5 MHz and 1.2 V (run full-1). The decaps are sized to hold the droop from that charge under 10% of the 1.2 V supply without counting the idle logic's own capacitance, which gives 179 pC / 0.12 V = 1.49 nF. At release 1.2's 22.9 mW (run release-5) a cycle draws 139 pC, which needs 1.16 nF, and the flow still places 1.49 nF (41,051 cells in run release-5), so the sizing holds with 29% to spare. The kit gives no capacitance for its decap cells, so each is counted at 85% of its gate oxide capacitance, from the oxide thickness of the kit's low-voltage models (2.24 nm for n, 1.97 nm for p).
 
 .. list-table::
    :header-rows: 1

@@ -19,3 +19,9 @@ release-2,2026-12-25,2933b61,8,make signoff from a clean checkout: SIGNOFF FAIL 
 t13,2026-12-25,6dc7e0e in progress (tree step and global route on release-2's placement),8,global route,0.104 (global route),,0.050 (global route),0,not routed,,release_1_1.rst
 release-3,2026-12-25,6dc7e0e,8,stopped in global route,,,,,,,release_1_1.rst
 release-4,2026-12-25,031cb3e,8,make signoff from a clean checkout: SIGNOFF PASS,0.225,0.000,0.096,0,0,890527,release_1_1.rst
+r11b,2026-12-25,7471e19 (clean checkout; make eco; sign-off power and ir only),8,post-route repair; power and IR read,,,,0,not run,,release_1_2.rst
+p6,2026-12-25,7471e19 with the clock buffer list (tree step on r11b's placement),8,tree step,0.536 (placement estimate),0.000,0.054 (placement estimate),not routed,not routed,,release_1_2.rst
+p5,2026-12-25,7471e19 with a tree of sg13g2_buf_4 (tree step on r11b's placement),8,tree step,0.458 (placement estimate),0.000,0.094 (placement estimate),not routed,not routed,,release_1_2.rst
+p11,2026-12-25,p6 and leaf sizing (tree step and global route on r11b's placement),8,global route,0.215 (global route),,0.050 (global route),0,not routed,,release_1_2.rst
+p12,2026-12-25,p11 and delay chains of sg13g2_buf_4 (tree step on r11b's placement),8,tree step,0.400 (placement estimate),0.000,0.141 (placement estimate),not routed,not routed,,release_1_2.rst
+release-5,2026-12-25,75b8a16,8,make signoff from a clean checkout: SIGNOFF PASS,0.230,0.000,0.097,0,0,826789,release_1_2.rst

@@ -1,16 +1,16 @@
 name,figure,value
 vdll,bench_update_cycles,3089
-vdll,cell_area_um2,890527
+vdll,cell_area_um2,826789
 vdll,core_area_um2,1.94736e+06
 vdll,core_aspect,1.40008
 vdll,die_area_um2,2.00904e+06
-vdll,excepted_endpoints,9866
+vdll,excepted_endpoints,9868
 vdll,exceptions,11
-vdll,hold_slack_ns,0.095484
+vdll,hold_slack_ns,0.097188
 vdll,max_delays_ns,7.27
 vdll,period_ns,7.27
-vdll,power_mw,30.4722
-vdll,setup_slack_ns,0.22488
+vdll,power_mw,22.8778
+vdll,setup_slack_ns,0.229521
 vdll,synth_cells,42200
-vdll,timed_endpoints,44901
-vdll,wire_length_um,2.72436e+06
+vdll,timed_endpoints,44902
+vdll,wire_length_um,2.68354e+06

@@ -85,6 +85,8 @@ def main():
     parser.add_argument("structure")
     parser.add_argument("saif")
     parser.add_argument("--out")
+    parser.add_argument("--tick-scale", type=float, default=8000.0 / 137500.0,
+                        help="the workload's tick spacing over flight's (8,000 over 137,500 cycles)")
     args = parser.parse_args()
 
     power = read_tsv(args.power)
@@ -114,6 +116,8 @@ def main():
     group_count = collections.Counter()
     unplaced = []
     total = 0.0
+    sink_gate = {plain(r["instance"]): plain(r["gate"]) for r in sinks}
+    tick_bound = 0.0
     for row in power:
         name = plain(row["instance"])
         cell = row["cell"]
@@ -152,6 +156,11 @@ def main():
         if unit is None:
             unplaced.append(name)
             unit = "other (top level)"
+        # dynamic power that follows the tick: the engine's and the SRAMs' cells below their gates
+        if (unit == "filter engine" or unit.startswith("SRAM ")) and not group.startswith("clock: tree") \
+                and group not in ("clock: trunk", "clock: gates") \
+                and not (group == "flip-flops and latches" and sink_gate.get(name, "-") == "-"):
+            tick_bound += float(row["internal_w"]) + float(row["switching_w"])
         by_unit[unit] += watts
         by_unit_group[(unit, group)] += watts
         by_group[group] += watts
@@ -175,12 +184,18 @@ def main():
                  for group in sorted(by_group, key=lambda g: -by_group[g]) if by_unit_group[(unit, group)] > 0]
         lines.append("  %-46s %s" % (unit, "; ".join(parts)))
 
+    flight = total - (1.0 - args.tick_scale) * tick_bound
+    lines.append("")
+    lines.append("flight estimate: %.3f mW of dynamic power follows the tick (the filter engine's and the SRAMs' cells "
+                 "below their gates); scaled by %.4f for flight's tick spacing, the block would draw %.2f mW"
+                 % (tick_bound * 1e3, args.tick_scale, flight * 1e3))
+
     # gates: open time from the toggles of each gate's output net
     below = collections.Counter()
     ungated = 0
     for sink in sinks:
         if sink["gate"] == "-":
-            if not sink["master"].startswith("RM_IHPSG13"):
+            if re.match(r"sg13g2_s?df", sink["master"]):
                 ungated += 1
         else:
             below[plain(sink["gate"])] += 1

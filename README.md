@@ -4,45 +4,46 @@ Icefield-VDLL is the vector delay lock loop of a GEO spacecraft GPS receiver. It
 
 <img src="runs/final_layout.png" width="420" alt="routed layout">
 
-The block is signed off. Run release-4, `make signoff` from a clean checkout of commit 031cb3e with an empty `build/`, ended SIGNOFF PASS (29 checks passed, none open) at the slow, typical and fast corners in both modes, every own script passed, and `signoff run signoff/vdll.toml --release` then passed the release bars on the same layout.
+The block is signed off. Run release-5, `make signoff` from a clean checkout of commit 75b8a16 with an empty `build/`, ended SIGNOFF PASS (29 checks passed, none open) at the slow, typical and fast corners in both modes, every own script passed, and `signoff run signoff/vdll.toml --release` then passed the release bars on the same layout. Release 1.2 draws 22.9 mW on the sustained workload, 24.9% below release 1.1.
 
 ## Targets and results
 
-Every figure below comes from run release-4 (release 1.1) unless the row names another run.
+Every figure below comes from run release-5 (release 1.2) unless the row names another run.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, slow corner | 7.27 ns, slack at least 0 | +0.225 ns slow, +2.302 ns typical, +2.721 ns fast, extracted, 5% OCV; TNS 0 |
-| hold, every corner | slack at least 0 | +0.268 ns slow, +0.165 ns typical, +0.096 ns fast |
-| accumulator loop, no multicycle path or retiming | slack at least 0 | +2.375 ns at the slow corner into `accumulator[63]`, on the sign-off slow extraction with the SDC derates, in an OpenROAD session of its own (run release-1) |
-| clock insertion delay, slow corner | at most 2.7 ns | 2.486 ns, extracted (own check); fast corner 1.137 ns |
-| clock skew, slow corner, SRAM clock pins included | at most 0.6 ns | 0.357 ns, extracted (own check); fast corner 0.163 ns |
+| core clock, slow corner | 7.27 ns, slack at least 0 | +0.230 ns slow, +2.271 ns typical, +2.727 ns fast, extracted, 5% OCV; TNS 0 |
+| hold, every corner | slack at least 0 | +0.243 ns slow, +0.158 ns typical, +0.097 ns fast |
+| accumulator loop, no multicycle path or retiming | slack at least 0 | +2.255 ns at the slow corner, worst into any bit (`accumulator[64]`), +2.696 ns from bit 0 to bit 63, on the sign-off slow extraction with the SDC derates, in an OpenROAD session of its own (`scripts/report_margin.tcl`) |
+| clock insertion delay, slow corner | at most 2.7 ns | 2.638 ns, extracted (own check); fast corner 1.123 ns |
+| clock skew, slow corner, SRAM clock pins included | at most 0.6 ns | 0.542 ns, extracted (own check); fast corner 0.237 ns |
+| clock-pin slew, typical corner | at most 150 ps (sign-off) | 104 ps |
 | update, tick to load | at most 6,000 cycles | 3,089 cycles (bench workload, 8 channels) |
 | logic cells | about 31,000 (plan) | 35,684 at 8 channels (first synthesis, 162a693) |
 | SRAM area | 334,826 um2 | 334,827 um2 |
 | outline | 1,989,000 to 2,029,000 um2, core 1.39 to 1.41 | 1,671.36 x 1,202.04 um, 2,009,042 um2, core 1.400:1 |
-| bus outputs at the chip's load | 0.55 pF (specification), within the kit's slew and capacitance limits | `sg13g2_buf_8` beside each pin; `s_axi_rdata[0]` slew 0.454 ns at the slow corner into 0.555 pF (limit 2.507 ns); no slew or capacitance miss at any pin |
-| `scan_en` insertion delay, slow corner | at most 2.5 ns (specification) | 2.036 ns, extracted (own check); fast corner 0.837 ns; `shift` setup +16.64 ns and hold +1.009 ns (slow), +0.396 ns (fast) from `scan_en` |
+| bus outputs at the chip's load | 0.55 pF (specification), within the kit's slew and capacitance limits | `sg13g2_buf_8` beside each pin; `s_axi_rdata[0]` slew 0.453 ns at the slow corner into 0.554 pF (limit 2.507 ns); no slew or capacitance miss at any pin |
+| `scan_en` insertion delay, slow corner | at most 2.5 ns (specification) | 2.014 ns, extracted (own check); fast corner 0.849 ns; `shift` setup +16.54 ns and hold +0.966 ns (slow), +0.382 ns (fast) from `scan_en` |
 | signals on Metal1 to Metal5, nothing on TopMetal2 | | 0 shapes on TopMetal2 (own check), top routing layer Metal5 |
 | power grid | Metal5 and TopMetal1 | Metal5 stripe pairs over the rails every 75.6 um, TopMetal1 supply pins, Metal5 over each SRAM |
-| static IR drop | 3% per rail | 1.413 mV (0.118%) worst, with the assumed TopMetal2 feed points |
+| static IR drop | 3% per rail | 0.854 mV (0.071%) worst, with the assumed TopMetal2 feed points |
 | DRC and LVS | clean, no waiver | DRC clean, LVS clean |
 | scan | 8 chains, shift at 25 MHz | 831 to 834 flip-flops a chain, shift simulation passes on all 8 chains of the final netlist |
 | coverage | 90% of lines and branches | 99.26% and 98.61% |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
-| power, sustained workload | | 30.5 mW (clock 14.8 mW) at the typical corner |
+| power, sustained workload, typical corner | at most 24.4 mW (release 1.2, 20% below release 1.1) | 22.878 mW: clock network 7.238, flip-flops 7.823, combinational 4.774, SRAMs 3.042 mW (release 1.1, run release-4: 30.472 mW, clock network 14.751 mW) |
 
-Runs are listed in `runs/runs.csv`, with a record of each in `runs/`. Release 1.1 is described in `runs/release_1_1.rst`, the closure runs and release 1.0 in `runs/closure.rst`, the first full pass in `runs/first_full_pass.rst`.
+Runs are listed in `runs/runs.csv`, with a record of each in `runs/`. Release 1.2 is described in `runs/release_1_2.rst`, release 1.1 in `runs/release_1_1.rst`, the closure runs and release 1.0 in `runs/closure.rst`, the first full pass in `runs/first_full_pass.rst`.
 
 <img src="runs/place_units.png" width="420" alt="placement coloured by unit">
 
-Placement of run release-4 coloured by unit (`make images`). The filter engine fills the south-west, channels 2, 5 and 7 stand in the north-west around `u_corr_ram`, since the regions are guides and not fences, and the other channels fill the east half, with the NCO mapper's rate bus and load registers (black) running through them. Grey cells are buffers and ties, whose names carry no unit. The five SRAMs are outlined, with their pin edges marked.
+Placement of run release-5 coloured by unit (`make images`); the flow changes of release 1.2 start at the clock tree, so the placement is release-4's. The filter engine fills the south-west, channels 2, 5 and 7 stand in the north-west around `u_corr_ram`, since the regions are guides and not fences, and the other channels fill the east half, with the NCO mapper's rate bus and load registers (black) running through them. Grey cells are buffers and ties, whose names carry no unit. The five SRAMs are outlined, with their pin edges marked.
 
 ## Closed and open
 
 Closed: the specification and review table (`doc/`), the bit-exact reference model and its tests, the RTL at full size, the testbench against the model (12 runs), coverage and mutants, constraints for `func` and `shift`, synthesis, the frozen outline, floorplan, power grid with core Metal5 stripes, scan stitching, the clock tree with its trunk and clock nets on Metal4 and Metal5, decaps (1.49 nF), routing, antenna repair, the post-route repair stage, GDS, the hand-off views, and every sign-off check. The pending list (`signoff/pending`) is empty.
 
-Open: nothing of the release. Items that were listed after release 1.0 (port drivers, `scan_en` timing, the Liberty models for hold, the margin on the worst paths and the placement pictures) are closed in release 1.1, and the change of 6e2806e (skew padding inside the incremental global-route round) ran through the whole `make signoff` of run release-4.
+Open: nothing of the release. Release 1.2 meets its power target with the clock tree's buffers alone, and its RTL is release 1.1's. Items that were listed after release 1.0 (port drivers, `scan_en` timing, the Liberty models for hold, the margin on the worst paths and the placement pictures) are closed in release 1.1, and the change of 6e2806e (skew padding inside the incremental global-route round) ran through the whole `make signoff` of run release-4.
 
 Mutant survivors, which no legal test can reach at 8 channels:
 
@@ -54,9 +55,14 @@ Weaknesses seen and left:
 - The floorplan regions are placement guides, not fences (GPL-0301 with fences).
 - The flow's own grid analysis, which orders the decap placement, reads the layer resistances from the platform's RC setup (Metal1 1.367 ohm/sq instead of the kit's 0.135), so the decaps fill the free sites in a slightly wrong order. The sign-off IR drop is not affected.
 - Port registers for `fe_tick` and `bist_done` stand 730 um and 575 um from their pins. Their budgets are met.
-- The flow loads the slow and fast corners in one session, where OpenSTA gives `clk_ctrl_out` the slow corner's latency up to the divider at the fast corner too (2.589 ns against 1.282 ns with the fast corner alone, at the tree step of run release-2). The flow's constraints therefore leave the bus output hold to sign-off, and no repair step sees it. It is met at sign-off with +0.270 ns at the fast corner (`s_axi_rdata[1]`, run release-4).
-- The Liberty models carry no OCV derate, and the early model shifts only the clock-to-output delay tables, not the output slew tables, which is exact only while each output has one path per transition (as today). The `clk_ctrl_out` early figures agree with the layout to 1.0 ps, at the 1 ps limit of the read-back.
+- The flow loads the slow and fast corners in one session, where OpenSTA gives `clk_ctrl_out` the slow corner's latency up to the divider at the fast corner too (2.589 ns against 1.282 ns with the fast corner alone, at the tree step of run release-2). The flow's constraints therefore leave the bus output hold to sign-off, and no repair step sees it. It is met at sign-off with +0.254 ns at the fast corner (`s_axi_rdata[1]`, run release-5, read in a session of its own on sign-off's fast extraction).
+- The Liberty models carry no OCV derate, and the early model shifts only the clock-to-output delay tables, not the output slew tables, which is exact only while each output has one path per transition (as today). The `clk_ctrl_out` early figures agree with the layout to 0.9 ps (run release-5), just inside the 1 ps limit of the read-back.
 - No Liberty model of the `shift` mode is delivered.
+- The smaller clock buffers leave the insertion delay 0.062 ns under its 2.7 ns target and the skew 0.058 ns under its 0.6 ns target at the slow corner (release 1.1: 0.214 ns and 0.243 ns). A change that deepens the tree must be checked against both.
+- The largest power groups left, the tree above the clock gates (4.52 mW, in every cycle) and the flip-flops (7.82 mW, of which the 411 registers without a gate 2.48 mW), need RTL changes to shrink: a gate above each channel's sample-rate registers, enables on the free pipeline registers, or a gate above the engine's gates for its idle time (specification, Power). Release 1.2 makes none of them.
+- The flight figure (16.8 mW) is an estimate that scales the engine's and the SRAMs' gated power by the tick spacing; flight's activity is not simulated. Sign-off's and the flow's activity come from simulations without cell delays, so glitch power is left out of both.
+- The message of 75b8a16 counts release 1.1's tree as 2,088 `sg13g2_buf_16` and 93 dummy loads; the trace of the whole network counts 2,067 `sg13g2_buf_16` buffers and 296 dummy loads (`runs/release_1_2.rst`).
+- Release-1's layout was not rebuilt, so the place of its 0.675 mV worst drop was not read; release 1.1's and 1.2's lie on a row of abutting clock delay-chain buffers (integration notes, Power).
 - The kit's fast SRAM model is characterized at -55 C, the standard cells' at -40 C.
 
 ## Use
@@ -73,7 +79,20 @@ It runs the model tests, the four-state reset check, `signoff run signoff/vdll.t
 
 `make views` builds the hand-off views of the repaired layout into `build/views` (GDS, LEF abstract, netlists, SPEF at the slow and fast corners, an early and a late Liberty model at each of them, a standalone SDC for each mode), reads each back and compares it with the block's own figures. The integration notes (`doc/integration.rst`) describe them.
 
+`make power-estimate` (with `POWER_STAGE` 4_cts, 5_1_grt or 6_final) runs the sustained workload on the netlist of a database from the clock tree on and writes the flow's power estimate at the typical corner, the clock network's trace and the breakdown by unit and group into `build/power/` (`scripts/power_estimate.sh`, `scripts/clock_structure.tcl`, `scripts/power_breakdown.py`). It is the flow's estimate for judging a change before routing, not the sign-off figure.
+
 Other targets: `make synth`, `floorplan`, `place`, `report-place`, `images` (placement pictures, one coloured by unit), `cts`, `report-cts`, `route`, `finish`, `images-final` and `eco`. `scripts/report_margin.tcl` prints the figures of the release record (driver, slew and hold of `s_axi_rdata[0]`, the two former worst paths, `scan_en` in `shift`) from an extracted layout, one corner a session. Test vectors are regenerated with `python3 tests/cases/gen_vectors.py` and the program ROM with `python3 -m model.assembler`. `build/` may be a link to a folder outside the checkout.
+
+## Release 1.2
+
+Release 1.2 is commit 75b8a16, signed off by run release-5 on 2026-12-25: a clean checkout with an empty `build/`, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` in 1 h 48 min, which wrote `runs/signoff.csv`. `signoff run --release` passed on the same layout (30 checks), and `make views VIEWS_VARIANT=base_eco` built every view, with 33 of 33 read-back comparisons passing. The RTL, the testbench and every target are those of release 1.1. What changed:
+
+- The clock tree is built from `sg13g2_buf_4` and `sg13g2_buf_8` without dummy loads, and every leaf buffer with less than 45 fF of load is an `sg13g2_buf_4`. Release 1.1's tree builder had built 2,067 of its 2,069 clock buffers as `sg13g2_buf_16` and added 296 dummy loads.
+- Power on the sustained workload fell from 30.472 mW (run release-4) to 22.878 mW, under the 24.4 mW target: clock network 14.751 to 7.238 mW, flip-flops 7.861 to 7.823 mW, combinational 4.818 to 4.774 mW, SRAMs 3.042 mW in both. The specification's Power section breaks both releases down by unit and group, with each clock gate's open time; flight, with a tick every 1 ms, is estimated at 16.8 mW.
+- Setup +0.230 / +2.271 / +2.727 ns and hold +0.243 / +0.158 / +0.097 ns (slow, typical, fast), clock insertion 2.638 ns and skew 0.542 ns at the slow corner, cell area 826,789 um2 (890,527), wire length 2,683,540 um (2,724,363), IR drop 0.854 mV (1.413).
+- The IR drop of release 1.1 doubled against release-1 because its worst point sits where three of the tree builder's `sg13g2_buf_16` delay-chain buffers abut on one row; with `sg13g2_buf_8` there the same point reads 0.854 mV. It is not a fault of the grid.
+- `make power-estimate` and the breakdown scripts give the power of any database from the tree stage on; on release 1.1's and 1.2's final layouts the estimate is within 0.03% of sign-off's.
+- The accumulator loop's slack is measured on the release run (+2.255 ns at the slow corner).
 
 ## Release 1.1
 
