@@ -203,7 +203,7 @@ Clock tree
 
 The insertion delay must be at most 2.7 ns and the skew at most 0.6 ns at the slow corner, macro clock pins included. The budget is about 1.0 ns for the trunk, 0.8 ns for the balanced levels and 0.6 ns for gates and leaves.
 
-The tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with ``sg13g2_buf_16`` only at the clock port, in the two delay stages ahead of the register tree's root and in the three repeaters that carry ``clk_ctrl`` from the divider to the bus slave, and without dummy loads. Every leaf buffer, one that drives register clock pins only, is an ``sg13g2_buf_4`` wherever its load on the placement estimate is below 45 fF. A clock buffer toggles its own input capacitance and its share of the net above it in every cycle its branch runs, so the buffer sizes set most of the clock network's power (Power). The tree builder's delay chains keep ``sg13g2_buf_8``: a chain of ``sg13g2_buf_4`` delays each stage more on the same wire, and put the latest registers 0.4 ns later.
+The tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with ``sg13g2_buf_16`` only at the clock port, in the two delay stages ahead of the register tree's root and in the three repeaters that carry ``clk_ctrl`` from the divider to the bus slave, and without dummy loads. Every leaf buffer, one that drives register clock pins only, is an ``sg13g2_buf_4`` wherever its load on the placement estimate is below 45 fF. A clock buffer toggles its own input capacitance and its share of the net above it in every cycle its branch runs, so the buffer sizes set most of the clock network's power (Power). The tree builder's delay chains keep ``sg13g2_buf_8``: a chain of ``sg13g2_buf_4`` delays each stage more on the same wire, and put the latest registers 0.47 ns later on the placement estimate (trial p12).
 
 Every clock net is routed on Metal4 and Metal5, and only the pin access of each sink reaches the lower layers. The trunk and the ungated upper levels carry a rule of 0.40 um width and 0.42 um spacing. The tree builder balances ``clk_ctrl`` against the latest ``clk_core`` branches with a chain of delay buffers, so the chain is shortened until the latest ``clk_ctrl`` register arrives no later than nine tenths of the ``clk_core`` registers. Placement estimates put the spread of the arrivals about 0.07 ns below the extracted figure, so the final balance is made after routing, on the sign-off extraction of the slow corner: the ``clk_ctrl`` chain is trimmed to the 99th percentile of ``clk_core``, and the sinks more than 0.55 ns ahead of the latest get a buffer in front of their leaf, or in front of their own pins where their leaf also drives later sinks.
 

@@ -4,7 +4,7 @@
 # and that of the level above with it. A leaf buffer, one whose loads are all register clock pins, is
 # given the smaller size where its load (wire and pins, placement estimate) stays under the given limit
 # in pF; the trims that follow restore the insertion delay and the skew. The tree builder's delay chains
-# keep their size: as sg13g2_buf_4 they put the latest sinks 0.4 ns later (trial p12).
+# keep their size: as sg13g2_buf_4 they put the latest sinks 0.47 ns later (trial p12).
 
 proc size_clock_leaves {small load_limit} {
     set block [ord::get_db_block]
