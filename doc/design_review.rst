@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, and the power review of release 1.1 found R23. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, the power review of release 1.1 found R23, and the review of the saturation status change request of release 1.3, before its RTL, found R24 to R33. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,53 @@ The plan was reviewed against the requirements before any design work, by workin
      - medium
      - The tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` without dummy loads, and every leaf buffer with less than 45 fF of load is an ``sg13g2_buf_4``, ahead of the trims that restore insertion delay and skew.
      - sign-off power, clock, slack and electrical checks and the project's clock check, run release-5
+   * - R24
+     - The change request counts a saturating write-back in one cycle and sets ``SATURATED`` in another, and the two sentences read the cycle differently. A read of ``IRQ_STATUS`` performed in T + U returned 0 by the RTL and 1 by the model, and no test came near the boundary, since every access stays 40 cycles from ticks and loads.
+     - medium
+     - A read performed in cycle X returns the register as written at edge X - 1 or earlier. ``SATURATION_COUNT`` is written at edge P + 2 (P is the write-back's write cycle), ``UPDATE_DONE`` and ``SATURATED`` at edge T + U.
+     - bench runs ``engine_access`` (count reads timed against isolated write-backs in both ``clk_ctrl`` phases, ``IRQ_STATUS`` reads beside T + U) and ``collisions``; model tests
+   * - R25
+     - A code or carrier rate word takes R[31:0] of a 48-bit result, so a rate word out of its range is cut without any sign, which is the silent corruption the change request is about.
+     - high
+     - A write-back to a code rate word saturates when R lies outside 0 to 2^32 - 1, one to a carrier rate word when R lies outside -2^31 to 2^31 - 1. The word delivered is unchanged.
+     - bench run ``discriminator`` (a negative code word, a carrier word above 2^31 - 1, then the words restored); model tests
+   * - R26
+     - The program runs the channel loops for every channel up to ``NUM_CHANNELS``. A disabled channel with zeroed words saturates its range offset in every update, so ``SATURATED`` would be set at every update and the count would fill in about 65 s.
+     - medium
+     - Not changed, since it would need a change of the program ROM. The interface states the behaviour and the software remedy (consistent words for a disabled channel).
+     - bench run ``engine_access`` (a disabled channel's write-backs count)
+   * - R27
+     - The change request does not say when a core reset near T + U counts as interrupting the update, and a reset that falls just after T + U can hold ``irq`` high for one ``clk_ctrl`` period while ``IRQ_STATUS`` already reads 0.
+     - low
+     - The interface gives the rule by the cycle F in which ``rst_n`` is first sampled low: F up to T + U - 1 interrupts the update, later resets clear both bits just after edge F + 1.
+     - bench run ``load_reset`` (``irq`` checked in every cycle for core resets from T + U - 5 to T + U + 2, on both ``clk_ctrl`` phases)
+   * - R28
+     - The round and saturate stage has no reset and sits behind clock gates that stay off in reset, so a limit flag kept beside its result would hold its value through ``rst_n`` and count again after it.
+     - medium
+     - The saturation event is a one-cycle pulse formed from the format stage's valid bit, which ``rst_n`` clears, and every register on its way to the register file has a reset.
+     - bench run ``core_reset`` (core resets from P - 3 to P + 2 of a saturating write-back, then 1,000 cycles with no count); hand mutant ``relay_reset_lost``
+   * - R29
+     - Ticks closer together than the update length clear the channels' ``VALID`` bits while the update still runs, and the engine reads them live, so residual write-backs after such a tick write 0 and do not count, where the model keeps the update's own ``VALID`` bits.
+     - low
+     - Not changed, since it would change results of release 1.2 outside the tick rule. The interface states it.
+     - none; listed as a known difference
+   * - R30
+     - The draft left the addresses above 0x0020 in the register page undefined, and a decode widened by one address bit would answer 0x0024 to 0x003C.
+     - low
+     - Every access to 0x0024 to 0x00FC gets SLVERR, and the decode of ``SATURATION_COUNT`` compares the whole word address.
+     - bench run ``registers`` (reads and writes of 0x0024, 0x0028, 0x003C, 0x0040, 0x0080 and 0x00FC)
+   * - R31
+     - The interrupt paragraph says that ``irq`` falls after the clearing write, which is no longer true with three bits, and does not cover an enable written while a bit is set.
+     - low
+     - ``irq`` rises after the edge at which a bit becomes set and enabled by an event or an enable write, and falls after the write that leaves none set and enabled.
+     - bench run ``registers`` (``SATURATED`` alone, an enable written after the event, ``UPDATE_DONE`` cleared alone)
+   * - R32
+     - A driver that tests for version 1 rejects the block, and a version 1 driver that writes all ones to ``IRQ_ENABLE`` enables a bit that it never clears.
+     - low
+     - Version 2 keeps every field and timing of version 1. The interface asks software to accept version 1 or higher and to write 0 to unnamed bits.
+     - bench run ``registers`` and the preamble's ``ID`` read
+   * - R33
+     - A user reading the count as every limit in the filter would miss the operand windows and the divider's limit, which are not write-backs.
+     - low
+     - Only write-backs count, and the interface says so beside the definition.
+     - bench run ``configuration`` (a replica 1,000 m off, limited by window 2, adds no count)

@@ -137,7 +137,7 @@ A refused write changes nothing, and a refused read returns zero data.
 Interrupt
 ~~~~~~~~~
 
-``irq`` is the OR of the enabled bits of ``IRQ_STATUS``, driven from a register of the control domain. It rises on the ``clk_ctrl`` edge after the event and falls on the ``clk_ctrl`` edge after the clearing write is performed.
+``irq`` is the OR of the bits of ``IRQ_STATUS`` that are enabled in ``IRQ_ENABLE``, driven from a register of the control domain. It rises on the first ``clk_ctrl`` edge after the core edge at which some bit becomes both set and enabled, whether by an event or by a write to ``IRQ_ENABLE``. It falls on the first ``clk_ctrl`` edge after the write, to ``IRQ_STATUS`` or ``IRQ_ENABLE``, that leaves no bit both set and enabled. A handler that clears only ``UPDATE_DONE`` therefore leaves ``irq`` high while ``SATURATED`` is set and enabled.
 
 Clocks
 ------
@@ -193,8 +193,8 @@ Registers lie in the core domain, so a bus reset never disturbs them. Every regi
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5644_01NN
-     - [31:16] 0x5644, [15:8] version 1, [7:0] ``NUM_CHANNELS``
+     - 0x5644_02NN
+     - [31:16] 0x5644, [15:8] version 2, [7:0] ``NUM_CHANNELS``
    * - 0x0004
      - ``CTRL``
      - RW
@@ -209,12 +209,12 @@ Registers lie in the core domain, so a bus reset never disturbs them. Every regi
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] ``UPDATE_DONE``, [1] ``OVERRUN``
+     - [0] ``UPDATE_DONE``, [1] ``OVERRUN``, [2] ``SATURATED``
    * - 0x0010
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [1:0]
+     - [2:0], one enable for each bit of ``IRQ_STATUS``
    * - 0x0014
      - ``TICK_COUNT``
      - RO
@@ -230,10 +230,17 @@ Registers lie in the core domain, so a bus reset never disturbs them. Every regi
      - RO
      - 0
      - [15:0] overrun ticks since reset, saturating
+   * - 0x0020
+     - ``SATURATION_COUNT``
+     - RO
+     - 0
+     - [15:0] saturating write-backs since reset, holding at 0xFFFF
 
 ``GAIN_BANK`` and ``SAT_HALF`` are the active gain bank and satellite half. They take the values of ``GAIN_BANK_NEXT`` and ``SAT_HALF_NEXT`` at every tick that is not an overrun. ``CORR_BUFFER`` is the correlation buffer written at the last such tick. It toggles at each one, and the first tick after reset writes buffer 0.
 
-An event and a clearing write to ``IRQ_STATUS`` in the same core cycle leave the bit set.
+An event and a clearing write to ``IRQ_STATUS`` in the same core cycle leave the bit set. Every access to 0x0024 to 0x00FC gets SLVERR.
+
+Version 2 keeps every register, field, reset value and timing of version 1 and adds only ``SATURATED``, its enable and ``SATURATION_COUNT``. Software should accept version 1 or higher, read ``SATURATION_COUNT`` only from version 2 on, and write 0 to unnamed bits. A version 1 driver that writes all ones to ``IRQ_ENABLE`` enables ``SATURATED`` too, and must then clear it. Releases up to 1.2 report version 1.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -356,3 +363,32 @@ Update timing
 -------------
 
 Let T be the cycle in which a tick is sampled. The new rate words apply to every sample taken in cycle T + U or later, and to none before, where U is the value reported in ``UPDATE_CYCLES``. U is fixed for a given ``NUM_CHANNELS`` and is derived in the specification from the program. ``IRQ_STATUS.UPDATE_DONE`` is set in cycle T + U.
+
+Saturation status
+-----------------
+
+Every ``WRB`` of the program is a write-back, whatever its destination. A write-back saturates when its result R does not fit where it goes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - destination
+     - saturates when R lies outside
+   * - ``u_filt_ram``, divider numerator and denominator
+     - -2^47 to 2^47 - 1
+   * - ``u_corr_ram``
+     - -2^47 to 2^47 - 1, or -2^31 to 2^31 - 1
+   * - code rate word
+     - 0 to 2^32 - 1
+   * - carrier rate word
+     - -2^31 to 2^31 - 1
+
+The written value is unchanged by this: a RAM word takes the saturated R and a rate word takes R[31:0], as before. A write-back that the zero-invalid flag turns into 0 does not saturate. Only write-backs count. The operand windows and the divider's limit of 2^31 - 1 are not counted, and window 2 limits the range offset to 16 m a tick by design.
+
+A read performed in cycle X returns the register as written at edge X - 1 or earlier. Let I be the issue cycle of a write-back and P = I + 9 its write cycle. ``SATURATION_COUNT`` is written at edge P + 2, so a read performed in P + 3 or later includes the write-back and one performed earlier does not. The count holds at 0xFFFF. ``UPDATE_DONE`` and ``SATURATED`` are written together at edge T + U, ``SATURATED`` when at least one write-back of that update saturated. A read of ``IRQ_STATUS`` performed in T + U returns both clear and one performed in T + U + 1 returns both set. The last write-back of the program is written in T + U - 5 and counts from T + U - 2.
+
+The program runs the channel loops for every channel up to ``NUM_CHANNELS``, enabled or not, and their write-backs count. A disabled channel whose satellite and channel words are far apart (its predicted range more than 2^20 m from its replica range, for example with zeroed words after a BIST run) saturates its range offset in every update. Software should give a disabled channel consistent words, or read the count as including it.
+
+``rst_n`` clears ``SATURATION_COUNT``, ``SATURATED`` and its enable, and ``CTRL.RUN``, so nothing counts after the reset until software starts updates again. With ``rst_n`` first sampled low in cycle F, the core domain enters reset just after edge F + 1. An update is interrupted, and sets neither ``UPDATE_DONE`` nor ``SATURATED``, when F is T + U - 1 or earlier. When F is T + U or later both bits are set at edge T + U and cleared just after edge F + 1, and an enabled bit can then hold ``irq`` high for one ``clk_ctrl`` period in which ``IRQ_STATUS`` already reads 0. ``s_axi_aresetn`` alone leaves these registers as they are. An overrun tick does not start an update, so it changes neither the count nor ``SATURATED``. A memory BIST run leaves both as they are.
+
+Ticks closer together than the update length lie outside the tick rule. Such a tick clears the channels' ``VALID`` bits while the update still runs, and the engine reads them live, so the residual write-backs of the channels that follow write 0 and do not count. The reference model keeps the ``VALID`` bits of the update's own tick, so in that case the correlation words and the count differ from it. This holds for release 1.2 as well.

@@ -492,6 +492,17 @@ Timing repair
 
 Setup is repaired to 0.2 ns of slack from the clock tree on, so that the worst paths keep margin at the hand-off, and hold repair may not take a path below that margin. Hold is repaired at the endpoint first. An endpoint that misses hold (by the margin of 0.05 ns at the clock tree, 0.1 ns after routing) and has at least 1.5 ns of setup slack gets a delay cell in front of its own pin, up to six in a row, and an output port gets them in front of its buffer. Only the endpoints that cannot take one are left to the resizer's hold repair. That repair delays the first driver on a path whose loads miss hold, and it judges the cost by the best setup slack among those loads, so a register output that feeds a short path and a long one would otherwise slow the long one too.
 
+Functional ECO
+--------------
+
+A change to a released block is made on the release's repaired routed database, so that the release itself stays rebuildable by ``make`` and the change touches only what it needs. The change's RTL, model and testbench edits stand as patches in ``eco/NAME/``, which ``eco/apply.sh`` applies to a copy of the sources in ``build/eco/NAME/source``, where the test vectors are generated from the patched model. ``eco/stage.sh`` then synthesizes the patched RTL with the release's synthesis settings and copies the difference into the database.
+
+The registers to rebuild are every new register and every register whose next-state function changes when all register outputs are taken as free, which is how the equivalence check compares them. The second kind is listed by name in ``eco/NAME/registers.txt``. For each of them the fan-in cone of the resynthesized netlist is copied gate by gate, buffers aside. A net of the cone is taken from the database wherever the release's netlist has a net of the same structure, so that only the gates that differ are added. Gates of the old cones that are left without loads are removed. A new register is a scan flip-flop. Behind a clock gate that the synthesis added for it, it takes an enable multiplexer instead and joins a leaf net of the ungated clock, so that the tree is not changed. It joins the nearest leaf net of its clock with fewer than 8 sinks, and the nearest reset and ``scan_en`` net with room, or a buffer that takes over one load of the nearest full net. It is stitched into the nearest chain, after a register of the same root clock. A net that would pass the fanout limit of 8 with its new loads feeds them through buffers.
+
+New cells are placed at the mean of their neighbours, and each then takes the nearest run of abutting fill and decap cells wide enough for it, within five rows. Only that run is removed, and every other cell keeps its place and size. Slew, capacitance, fanout, setup and hold are repaired on the new and changed nets, with the unchanged nets held on the release's sign-off extraction and the placement estimates scaled to it, and the cells that the repair adds are placed in the same way. Every net whose pins changed is routed again in an incremental global and detailed routing. A gate over the antenna ratio then gets a diode in the nearest room, and a wide-wire net that the router left open is laid out whole, each in a further routing round. The stage runs on eight threads, so that it repeats exactly.
+
+Its own sign-off configuration includes the same limits, points at the patched design and netlist, and freezes the ports, pins, outline, placement and clock tree against the release's database. Its exceptions are written by ``eco/frozen_except.py`` from the cone copy's list of removed gates and new clock sinks, and the stage fails when the committed list differs.
+
 Test
 ----
 

@@ -1,15 +1,23 @@
 #!/usr/bin/env bash
-# usage: scripts/signoff.sh RESULTS_DIR VARIANT
+# usage: scripts/signoff.sh RESULTS_DIR VARIANT [CONFIGURATION]
 # Runs the sign-off command on the finished layout, then the project's own checks. Every check runs even
-# when an earlier one fails, and the script exits non-zero if any of them failed.
+# when an earlier one fails, and the script exits non-zero if any of them failed. The configuration is
+# signoff/vdll.toml unless given.
 set -uo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
 results=${1:?usage: scripts/signoff.sh RESULTS_DIR VARIANT}
 variant=${2:?usage: scripts/signoff.sh RESULTS_DIR VARIANT}
-signoff_out=build/signoff/vdll
-own=build/signoff/own
+config=${3:-signoff/vdll.toml}
+name=$(basename "$config" .toml)
+signoff_out=build/signoff/$name
+if [ "$name" = vdll ]; then
+  own=build/signoff/own
+else
+  own=build/signoff/own_$name
+fi
+design=$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' "$config")
 rm -rf "$own"
 mkdir -p "$own"
 summary=$own/summary.txt
@@ -40,7 +48,7 @@ record "feed points" "$code"
 
 # the sign-off command: exit 0 for PASS or OPEN
 # SIGNOFF_ARGS passes --record, to write runs/signoff.csv from this run
-signoff run signoff/vdll.toml -D variant="$variant" ${SIGNOFF_ARGS:-} 2>&1 | tee "$own/signoff.log"
+signoff run "$config" -D variant="$variant" ${SIGNOFF_ARGS:-} 2>&1 | tee "$own/signoff.log"
 record "signoff run" "${PIPESTATUS[0]}"
 
 # final netlist for the scan simulation
@@ -54,7 +62,7 @@ record "final netlist" $?
 bash scripts/scan_shift.sh "$own/final.v" "$own/scan_shift" "$results/scan_chains.txt" 2>&1 | tee "$own/scan_shift.log"
 record "scan shift simulation" "${PIPESTATUS[0]}"
 
-bash scripts/xcheck_reset.sh "$own/xcheck_reset" 2>&1 | tee "$own/xcheck_reset.log"
+bash scripts/xcheck_reset.sh "$own/xcheck_reset" "$design" 2>&1 | tee "$own/xcheck_reset.log"
 record "four-state reset simulation" "${PIPESTATUS[0]}"
 
 # clock tree on the extracted layout, one corner a session

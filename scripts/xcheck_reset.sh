@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# usage: scripts/xcheck_reset.sh [output directory]
+# usage: scripts/xcheck_reset.sh [output directory [design file]]
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 out=${1:-$root/build/xcheck_reset}
+design=${2:-design.json}
 
 for tool in iverilog vvp python3; do
   if ! command -v "$tool" > /dev/null; then
@@ -23,7 +24,7 @@ fi
 
 mkdir -p "$out"
 cd "$root"
-mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 sram=("$PDK_ROOT"/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/*.v)
 
 # compile
