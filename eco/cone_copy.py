@@ -248,6 +248,23 @@ class Eco:
             record['d'] = data
             if record['new']:
                 record['reset'] = pins.get('RESET_B')
+        # a clock gate of the start that gates only rebuilt registers takes the new enable
+        # A gate that also clocks unchanged registers keeps its enable, which the equivalence check confirms.
+        self.gates = {}
+        members = {}
+        for cell, (master, pins) in self.new.cells.items():
+            if not is_sequential(master) or is_clock_gate(master) or master.startswith('RM_'):
+                continue
+            net, driver = self.through_buffers(self.new, pins['CLK'])
+            if driver is not None and is_clock_gate(self.new.cells[driver[0]][0]):
+                members.setdefault(driver[0], set()).add(cell)
+        for gate, cells in sorted(members.items()):
+            rebuilt = {cell for cell in cells if cell in self.registers and not self.registers[cell]['new']}
+            if not rebuilt or gate not in self.layout.insts:
+                continue
+            if rebuilt != cells:
+                continue
+            self.gates[gate] = self.resolve(self.new.cells[gate][1]['GATE'])
         self.place()
         self.split_fanout()
         self.attach()
@@ -272,6 +289,9 @@ class Eco:
         for name, cell in self.new_cells.items():
             for pin, net in cell['pins'].items():
                 net_members.setdefault(net, []).append(name)
+        for gate, net in self.gates.items():
+            fixed['gate:' + gate] = self.layout.centre(gate)
+            net_members.setdefault(net, []).append('gate:' + gate)
         for cell, record in self.registers.items():
             key = 'register:' + cell
             nets = [record['d']]
@@ -336,6 +356,9 @@ class Eco:
         for cell, record in self.registers.items():
             if record['d'] not in self.new_nets:
                 added.setdefault(record['d'], []).append(('register', cell, 'D'))
+        for gate, net in self.gates.items():
+            if net not in self.new_nets:
+                added.setdefault(net, []).append(('gate', gate, 'GATE'))
         self.moves = []
         for net, loads in sorted(added.items()):
             existing = layout.loads.get(net, [])
@@ -346,7 +369,7 @@ class Eco:
             ranked_existing = list(existing)
             buffers = []
             for group in groups:
-                points = [self.positions[key if kind == 'cell' else 'register:' + key] for kind, key, _ in group]
+                points = [self.positions[key if kind == 'cell' else kind + ':' + key] for kind, key, _ in group]
                 point = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
                 output = self.fresh('net')
                 self.new_nets.add(output)
@@ -356,6 +379,8 @@ class Eco:
                 for kind, key, pin in group:
                     if kind == 'cell':
                         self.new_cells[key]['pins'][pin] = output
+                    elif kind == 'gate':
+                        self.gates[key] = output
                     else:
                         self.registers[key]['d'] = output
                 buffers.append([output, point, len(group)])
@@ -519,6 +544,10 @@ class Eco:
             old_net = layout.pins[cell]['D'][1]
             if old_net != record['d']:
                 removed_loads.append(old_net)
+        for gate, net in self.gates.items():
+            old_net = layout.pins[gate]['GATE'][1]
+            if old_net != net:
+                removed_loads.append(old_net)
         self.dead = []
         self.emptied = set()
         pending = list(removed_loads)
@@ -527,6 +556,7 @@ class Eco:
             used_by_copy.update(cell['pins'].values())
         for record in self.registers.values():
             used_by_copy.update(v for k, v in record.items() if k in ('d', 'clock_net', 'reset_net', 'enable_net'))
+        used_by_copy.update(self.gates.values())
         while pending:
             net = pending.pop()
             loads[net] = loads.get(net, 0) - 1
@@ -627,6 +657,9 @@ class Eco:
                     self.touched.add(previous)
                 emit(f'eco_connect [eco_inst {{{odb_name(successor)}}}] SCD {net_ref(previous)}')
                 self.touched.add(into)
+        for gate, net in sorted(self.gates.items()):
+            emit(f'eco_connect [eco_inst {{{odb_name(gate)}}}] GATE {net_ref(net)}')
+            self.touched.add(self.layout.pins[gate]['GATE'][1])
         for inst, pin, net in self.moves:
             emit(f'eco_connect [eco_inst {{{odb_name(inst)}}}] {pin} {net_ref(net)}')
         for inst in self.dead:
@@ -659,6 +692,9 @@ class Eco:
                 r = self.registers[cell]
                 handle.write(f'  {cell}  clock {r["clock_net"]}  reset {r["reset_net"]}  chain after '
                              f'{chains[r["chain_index"]][1]}\n')
+            handle.write(f'clock gates with a new enable: {len(self.gates)}\n')
+            for gate in sorted(self.gates):
+                handle.write(f'  {gate}\n')
             handle.write(f'registers with a new cone: {len(changed_registers)}\n')
             for cell in changed_registers:
                 handle.write(f'  {cell}\n')
