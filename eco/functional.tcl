@@ -41,6 +41,44 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# empty sites of every row, as runs from left to right
+proc empty_sites {} {
+    set occupied [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set gaps [dict create]
+    foreach row [[ord::get_db_block] getRows] {
+        lassign [$row getOrigin] start y
+        set end [expr {$start + [$row getSiteCount] * [[$row getSite] getWidth]}]
+        set cells {}
+        if {[dict exists $occupied $y]} {
+            set cells [lsort -integer -index 0 [dict get $occupied $y]]
+        }
+        set position $start
+        foreach cell $cells {
+            lassign $cell left right
+            if {$right <= $start || $left >= $end} {
+                continue
+            }
+            if {$left > $position} {
+                dict lappend gaps $y [list $position $left]
+            }
+            set position [expr {max($position, $right)}]
+        }
+        if {$position < $end} {
+            dict lappend gaps $y [list $position $end]
+        }
+    }
+    return $gaps
+}
+
+set start_gaps [empty_sites]
+
 # new and changed cones
 source $::env(ECO_EDITS)
 puts "eco: [llength $::eco_new_insts] cells copied"
@@ -169,6 +207,38 @@ proc fill_gap {start end y} {
 }
 set fill_count 0
 
+# fill cells over the sites that the change emptied
+# The swept gates and the cells that the legalizer moves leave empty sites, and an empty site between two
+# cells breaks the N-well and implant spacing rules (NW.b, pSD.b and pSD.k on release-6's first layout).
+# The sites that the start left empty stay so.
+proc fill_emptied_sites {} {
+    set before $::fill_count
+    dict for {y runs} [empty_sites] {
+        set kept {}
+        if {[dict exists $::start_gaps $y]} {
+            set kept [dict get $::start_gaps $y]
+        }
+        foreach run $runs {
+            lassign $run left right
+            set position $left
+            foreach gap $kept {
+                lassign $gap gap_left gap_right
+                if {$gap_right <= $position || $gap_left >= $right} {
+                    continue
+                }
+                if {$gap_left > $position} {
+                    fill_gap $position $gap_left $y
+                }
+                set position [expr {max($position, $gap_right)}]
+            }
+            if {$position < $right} {
+                fill_gap $position $right $y
+            }
+        }
+    }
+    return [expr {$::fill_count - $before}]
+}
+
 find_spacers
 foreach inst $new_insts {
     place_in_room $inst
@@ -296,6 +366,7 @@ foreach inst $locked {
 }
 check_placement
 set_placement_padding -global -left 0 -right 0
+puts "eco: [fill_emptied_sites] fill cells over sites that the change emptied"
 global_connect
 
 # moved cells
@@ -573,6 +644,7 @@ for {set round 1} {$round <= 4} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    puts "eco: [fill_emptied_sites] fill cells over sites that the change emptied"
     global_connect
     global_route -end_incremental
     route_round [expr {$round + 1}]
