@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, the power review of release 1.1 found R23, and the review of the saturation status change request of release 1.3, before its RTL, found R24 to R33. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, the power review of release 1.1 found R23, and the review of the saturation status change request of release 1.3, started before its RTL, found R24 to R33. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1

@@ -5,6 +5,42 @@ Icefield-VDLL is handed to chip integration as one hard block, ``vdll_top``, of 
 
 The figures come from run release-5 (commit 75b8a16, release 1.2), which is signed off, unless another run is named.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with the saturation status added by a functional ECO: ``IRQ_STATUS.SATURATED``, its enable in ``IRQ_ENABLE``, the new read-only register ``SATURATION_COUNT`` at 0x0020, and version 2 in ``ID`` (interface, Registers and Saturation status). Software that checks the version must accept 2. The ports, pins, pin order, outline, supply pins and clock tree's buffers are release 1.2's, checked by sign-off against release 1.2's database. The figures below are those of release 1.2, and the table gives where release 1.3's layout differs, from the views of run release-6's ECO layout and the sign-off of run release-6b, whose layout adds only fill cells over emptied sites to it. The views pass the same 33 read-back comparisons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 (run release-5)
+     - release 1.3 (runs release-6 and release-6b)
+   * - LEF abstract
+     - 
+     - unchanged, byte for byte
+   * - Liberty models
+     - 
+     - the same pins and arcs; values moved by 9 ps at the median, and by up to 0.363 ns on the south-edge test outputs (``scan_out[0]`` at the slow corner's largest table load)
+   * - earliest clock-to-output of ``s_axi_rdata[0]``, fast corner
+     - 1.3407 ns
+     - 1.3436 ns
+   * - clock insertion and skew, slow corner
+     - 2.638 ns, 0.542 ns
+     - 2.635 ns, 0.540 ns
+   * - ``scan_en`` insertion, slow and fast corner
+     - 2.014 ns, 0.849 ns
+     - 2.410 ns, 0.977 ns
+   * - scan chain lengths
+     - 831 to 834 flip-flops
+     - 831 to 834, and 854 in chain 3
+   * - power on the sustained workload, typical corner
+     - 22.878 mW
+     - 23.127 mW
+   * - static IR drop
+     - 0.854 mV
+     - 0.854 mV
+
 Hand-off views
 --------------
 

@@ -499,7 +499,7 @@ A change to a released block is made on the release's repaired routed database, 
 
 The registers to rebuild are every new register and every register whose next-state function changes when all register outputs are taken as free, which is how the equivalence check compares them. The second kind is listed by name in ``eco/NAME/registers.txt``. For each of them the fan-in cone of the resynthesized netlist is copied gate by gate, buffers aside. A net of the cone is taken from the database wherever the release's netlist has a net of the same structure, so that only the gates that differ are added. Gates of the old cones that are left without loads are removed. A new register is a scan flip-flop. Behind a clock gate that the synthesis added for it, it takes an enable multiplexer instead and joins a leaf net of the ungated clock, so that the tree is not changed. It joins the nearest leaf net of its clock with fewer than 8 sinks, and the nearest reset and ``scan_en`` net with room, or a buffer that takes over one load of the nearest full net. It is stitched into the nearest chain, after a register of the same root clock. A net that would pass the fanout limit of 8 with its new loads feeds them through buffers.
 
-New cells are placed at the mean of their neighbours, and each then takes the nearest run of abutting fill and decap cells wide enough for it, within five rows. Only that run is removed, and every other cell keeps its place and size. Slew, capacitance, fanout, setup and hold are repaired on the new and changed nets, with the unchanged nets held on the release's sign-off extraction and the placement estimates scaled to it, and the cells that the repair adds are placed in the same way. Every net whose pins changed is routed again in an incremental global and detailed routing. A gate over the antenna ratio then gets a diode in the nearest room, and a wide-wire net that the router left open is laid out whole, each in a further routing round. The stage runs on eight threads, so that it repeats exactly.
+New cells are placed at the mean of their neighbours, and each then takes the nearest run of abutting fill and decap cells wide enough for it, within five rows. Only that run is removed, and every other cell keeps its place and size. Every site that the change empties, where a gate was swept or a cell was moved again, gets fill cells, since an empty site between two cells breaks the N-well and implant spacing rules. The sites that the release left empty stay so. Slew, capacitance, fanout, setup and hold are repaired on the new and changed nets, with the unchanged nets held on the release's sign-off extraction and the placement estimates scaled to it, and the cells that the repair adds are placed in the same way. Every net whose pins changed is routed again in an incremental global and detailed routing. A gate over the antenna ratio then gets a diode in the nearest room, and a wide-wire net that the router left open is laid out whole, each in a further routing round. The stage runs on eight threads, so that it repeats exactly.
 
 Its own sign-off configuration includes the same limits, points at the patched design and netlist, and freezes the ports, pins, outline, placement and clock tree against the release's database. Its exceptions are written by ``eco/frozen_except.py`` from the cone copy's list of removed gates and new clock sinks, and the stage fails when the committed list differs.
 

@@ -25,3 +25,8 @@ p5,2026-12-25,7471e19 with a tree of sg13g2_buf_4 (tree step on r11b's placement
 p11,2026-12-25,p6 and leaf sizing (tree step and global route on r11b's placement),8,global route,0.215 (global route),,0.050 (global route),0,not routed,,release_1_2.rst
 p12,2026-12-25,p11 and delay chains of sg13g2_buf_4 (tree step on r11b's placement),8,tree step,0.400 (placement estimate),0.000,0.141 (placement estimate),not routed,not routed,,release_1_2.rst
 release-5,2026-12-25,75b8a16,8,make signoff from a clean checkout: SIGNOFF PASS,0.230,0.000,0.097,0,0,826789,release_1_2.rst
+e2,2026-12-26,"uncommitted first ECO stage on release-5's database (cone copy of 18 registers, every wide-wire net laid out again)",8,ECO layout: sign-off fails equiv rtl antenna slack and the nets_rerouted goal,-0.420,-4.838,0.074,0,0,830808,release_1_3.rst
+e4,2026-12-26,"uncommitted ECO stage on release-5's database (36 registers, repair after legal placement, fill by hand)",8,ECO layout: sign-off without DRC fails equiv (33 registers on the old clock gate enable),0.188,0.000,0.084,0,not run,,release_1_3.rst
+e5,2026-12-26,9ac9835's ECO stage on release-5's database,8,ECO layout: sign-off without DRC passes equiv rtl slack antenna and frozen,0.183,0.000,0.084,0,not run,,release_1_3.rst
+release-6,2026-12-26,9ac9835,8,make signoff from a clean checkout: vdll SIGNOFF PASS; vdll_saturation SIGNOFF FAIL (drc) with the nets_rerouted goal open,0.183,0.000,0.084,0,17,830961,release_1_3.rst
+release-6b,2026-12-26,b222cc1 (ECO stage and ECO sign-off from release-6's rebuilt release 1.2 database),8,ECO layout: vdll_saturation SIGNOFF OPEN with the nets_rerouted goal pending,0.183,0.000,0.083,0,0,830961,release_1_3.rst

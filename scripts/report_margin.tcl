@@ -1,7 +1,7 @@
 # usage: REPORT_CORNER=slow|fast REPORT_ODB=... REPORT_SPEF=... openroad -no_init -exit scripts/report_margin.tcl
 # Hand-off figures of one corner on an extracted layout: the driver, slew and load of s_axi_rdata[0], output
 # hold at the bus, the slack of the two paths named in run record release-2, the accumulator loop, and the
-# worst slack.
+# worst slack, and with REPORT_THROUGH the worst paths through the cells that it names.
 set corner $::env(REPORT_CORNER)
 set corners {
     slow {cells slow_1p08V_125C srams slow_1p08V_125C}
@@ -78,3 +78,15 @@ report_tns -digits 3
 # a change of scan_en, timed in the shift mode only
 report_checks -from [get_ports scan_en] -path_delay max -digits 3 -format end
 report_checks -from [get_ports scan_en] -path_delay min -digits 3 -format end
+
+# paths through the cells that a functional ECO added (REPORT_THROUGH, a pattern of their names)
+if {[info exists ::env(REPORT_THROUGH)]} {
+    set added [get_cells -quiet $::env(REPORT_THROUGH)]
+    if {[llength $added] == 0} {
+        puts "Error: no cell matches $::env(REPORT_THROUGH)"
+        exit 1
+    }
+    puts "[llength $added] cells match $::env(REPORT_THROUGH)"
+    report_checks -path_delay max -through $added -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -through $added -digits 3
+}
