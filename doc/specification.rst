@@ -497,7 +497,7 @@ Functional ECO
 
 A change to a released block is made on the release's repaired routed database, so that the release itself stays rebuildable by ``make`` and the change touches only what it needs. The change's RTL, model and testbench edits stand as patches in ``eco/NAME/``, which ``eco/apply.sh`` applies to a copy of the sources in ``build/eco/NAME/source``, where the test vectors are generated from the patched model. ``eco/stage.sh`` then synthesizes the patched RTL with the release's synthesis settings and copies the difference into the database.
 
-The registers to rebuild are every new register and every register whose next-state function changes when all register outputs are taken as free, which is how the equivalence check compares them. The second kind is listed by name in ``eco/NAME/registers.txt``. For each of them the fan-in cone of the resynthesized netlist is copied gate by gate, buffers aside. A net of the cone is taken from the database wherever the release's netlist has a net of the same structure, so that only the gates that differ are added. Gates of the old cones that are left without loads are removed. A new register is a scan flip-flop. Behind a clock gate that the synthesis added for it, it takes an enable multiplexer instead and joins a leaf net of the ungated clock, so that the tree is not changed. It joins the nearest leaf net of its clock with fewer than 8 sinks, and the nearest reset and ``scan_en`` net with room, or a buffer that takes over one load of the nearest full net. It is stitched into the nearest chain, after a register of the same root clock. A net that would pass the fanout limit of 8 with its new loads feeds them through buffers.
+The registers to rebuild are every new register and every register whose next-state function changes when all register outputs are taken as free, which is how the equivalence check compares them. The second kind is listed by name in ``eco/NAME/registers.txt``. For each of them the fan-in cone of the resynthesized netlist is copied gate by gate, buffers aside. A net of the cone is taken from the database wherever the release's netlist has a net of the same structure or of the same function, so that only the gates that differ are added. Functions are compared by simulating both netlists over the same 8,192 input patterns at register outputs, macro outputs and ports (uniform, and biased to one 1 or one 0 in eight), and a candidate pair is taken only once Yosys's SAT solver has proved it equal; a pair that is not proved is left out and the copy is made again. Synthesis builds an unchanged function from other gates where its surroundings changed, so that matching by structure alone copied 560 gates and matching by function copies 229. Gates of the old cones that are left without loads are removed. A new register is a scan flip-flop. Behind a clock gate that the synthesis added for it, it takes an enable multiplexer instead and joins a leaf net of the ungated clock, so that the tree is not changed. It joins the nearest leaf net of its clock with fewer than 8 sinks, and the nearest reset and ``scan_en`` net with room, or a buffer that takes over one load of the nearest full net. It is stitched into the nearest chain, after a register of the same root clock. A net that would pass the fanout limit of 8 with its new loads feeds them through buffers.
 
 New cells are placed at the mean of their neighbours, and each then takes the nearest run of abutting fill and decap cells wide enough for it, within five rows. Only that run is removed, and every other cell keeps its place and size. Every site that the change empties, where a gate was swept or a cell was moved again, gets fill cells, since an empty site between two cells breaks the N-well and implant spacing rules. The sites that the release left empty stay so. Slew, capacitance, fanout, setup and hold are repaired on the new and changed nets, with the unchanged nets held on the release's sign-off extraction and the placement estimates scaled to it, and the cells that the repair adds are placed in the same way. Every net whose pins changed is routed again in an incremental global and detailed routing. A gate over the antenna ratio then gets a diode in the nearest room, and a wide-wire net that the router left open is laid out whole, each in a further routing round. The stage runs on eight threads, so that it repeats exactly.
 

@@ -8,7 +8,9 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import Netlist, TRANSPARENT, is_clock_gate, is_sequential, read_directions, signatures
+from netlist import (Netlist, TRANSPARENT, is_clock_gate, is_sequential, read_directions, read_functions, signatures,
+                     simulate)
+from prove_matches import prove
 
 SCAN_MASTER = {'sg13g2_dfrbpq_1': 'sg13g2_sdfrbpq_1', 'sg13g2_dfrbpq_2': 'sg13g2_sdfrbpq_2'}
 LEAF_LIMIT = 8
@@ -59,8 +61,12 @@ class Layout:
         return (record['x'] + record['w'] / 2, record['y'] + record['h'] / 2)
 
 
+class Retry(Exception):
+    pass
+
+
 class Eco:
-    def __init__(self, args):
+    def __init__(self, args, forbidden=frozenset()):
         self.args = args
         pdk = os.environ.get('PDK_ROOT', '/opt/pdk')
         libraries = [f'{pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib']
@@ -77,6 +83,19 @@ class Eco:
         for net, value in self.old_signature.items():
             if value is not None and not value.startswith(('PORT:', 'FLOAT:')):
                 self.by_signature.setdefault(value, net)
+        # Functional matching: a net of the new netlist whose simulated values equal those of a net of the
+        # old one is taken from the layout, even where synthesis built it from other gates. Constant values
+        # are not matched, since a rare decode simulates as a constant. Each match is then proved by SAT
+        # (eco/prove_matches.py); a pair that is not proved is left out and the copy made again.
+        self.functions = read_functions(libraries[0])
+        self.old_value, mask = simulate(self.old, self.functions, 'eco')
+        self.new_value, _ = simulate(self.new, self.functions, 'eco')
+        self.by_value = {}
+        for net, value in sorted(self.old_value.items()):
+            if value not in (0, mask):
+                self.by_value.setdefault(value, []).append(net)
+        self.forbidden = set(forbidden)
+        self.matches = []
         self.prefix = args.prefix
         self.count = 0
         self.commands = []
@@ -144,6 +163,14 @@ class Eco:
             found = self.layout_net_for_old(old_net)
             if found is not None:
                 self.touched.add(found)
+                return found
+        for old_net in self.by_value.get(self.new_value.get(net), []):
+            if (net, old_net) in self.forbidden:
+                continue
+            found = self.layout_net_for_old(old_net)
+            if found is not None:
+                self.touched.add(found)
+                self.matches.append((net, old_net))
                 return found
         net, driver = self.through_buffers(self.new, net)
         if driver is None:
@@ -265,6 +292,10 @@ class Eco:
             if rebuilt != cells:
                 continue
             self.gates[gate] = self.resolve(self.new.cells[gate][1]['GATE'])
+        failed = prove(self.matches, self.old, self.new, self.functions)
+        if failed:
+            self.forbidden |= failed
+            raise Retry()
         self.place()
         self.split_fanout()
         self.attach()
@@ -706,6 +737,10 @@ class Eco:
                 handle.write(f'  {master} {masters[master]}\n')
             handle.write(f'gates swept: {len(self.dead)}\n')
             handle.write(f'old loads moved behind a fanout buffer: {len(self.moves)}\n')
+            handle.write(f'nets taken from the layout by function, each proved by SAT: {len(self.matches)}\n')
+            handle.write(f'functional matches left out as not proved: {len(self.forbidden)}\n')
+            for new_net, old_net in sorted(self.forbidden):
+                handle.write(f'  {new_net} ~ {old_net}\n')
             handle.write(f'nets to route again: {len(rerouted)}\n')
         with open(self.args.except_out, 'w') as handle:
             for inst in sorted(plain(name) for name in self.dead):
@@ -727,7 +762,17 @@ def main():
     parser.add_argument('--chains-out', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--except-out', required=True, help='cells for the sign-off frozen exceptions')
-    Eco(parser.parse_args()).run()
+    args = parser.parse_args()
+    forbidden = set()
+    for attempt in range(8):
+        eco = Eco(args, forbidden)
+        try:
+            eco.run()
+            return
+        except Retry:
+            print(f'eco: {len(eco.forbidden) - len(forbidden)} functional matches not proved, copied again')
+            forbidden = eco.forbidden
+    raise SystemExit('eco: functional matches still not proved after eight copies')
 
 
 if __name__ == '__main__':

@@ -164,3 +164,95 @@ def signatures(netlist):
     for net in list(netlist.driver) + list(netlist.loads):
         net_signature(net)
     return memo
+
+
+def read_functions(liberty_path):
+    """Output functions of the library's cells over their pin names, with the operators ~ & | ^ of both Python
+    and Verilog."""
+    functions = {}
+    cell = None
+    pin = None
+    for line in open(liberty_path):
+        m = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+        if m:
+            cell = m.group(1)
+            continue
+        m = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+        if m:
+            pin = m.group(1)
+            continue
+        m = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if m and cell and pin:
+            functions.setdefault(cell, {})[pin] = m.group(1).replace('!', '~').replace('*', '&').replace('+', '|')
+    return functions
+
+
+SIMULATION_WORDS = 4096
+
+
+def simulate(netlist, functions, seed):
+    """Value of every net of a netlist over 8,192 input patterns, as one integer a net.
+
+    Register and macro outputs, ports and undriven nets take the same pattern words in any netlist, keyed
+    by their names: 4,096 uniform patterns, 2,048 with each input at 1 one time in eight and 2,048 with it
+    at 0 one time in eight, so that decodes of many inputs are exercised both ways. Two nets with equal
+    values are candidates for the same function; only a proof (sign-off's equivalence check) makes them
+    equal."""
+    import random
+    width = 2 * SIMULATION_WORDS
+    mask = (1 << width) - 1
+    half = SIMULATION_WORDS // 2
+    values = {}
+    compiled = {}
+
+    def word(key):
+        generator = random.Random(f'{seed}|{key}')
+        uniform = generator.getrandbits(SIMULATION_WORDS)
+        sparse = generator.getrandbits(half) & generator.getrandbits(half) & generator.getrandbits(half)
+        dense = generator.getrandbits(half) | generator.getrandbits(half) | generator.getrandbits(half)
+        return uniform | (sparse << SIMULATION_WORDS) | (dense << (SIMULATION_WORDS + half))
+
+    def leaf(net):
+        if net in ("1'b0", "1'h0"):
+            return 0
+        if net in ("1'b1", "1'h1"):
+            return mask
+        return word(('PORT:' if net in netlist.ports else 'FLOAT:') + net)
+
+    for start in list(netlist.driver) + list(netlist.loads):
+        stack = [start]
+        on_stack = set()
+        while stack:
+            net = stack[-1]
+            if net in values:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(net)
+            if driver is None:
+                values[net] = leaf(net)
+                stack.pop()
+                continue
+            name, pin = driver
+            master, pins = netlist.cells[name]
+            function = functions.get(master, {}).get(pin)
+            if master.startswith('sg13g2_tie'):
+                values[net] = mask if 'hi' in master else 0
+                stack.pop()
+                continue
+            if is_sequential(master) or function is None:
+                values[net] = word(f'SEQ:{name}:{pin}')
+                stack.pop()
+                continue
+            inputs = {p: n for p, n in pins.items() if p != pin and netlist.driver.get(n) != (name, p)}
+            missing = [n for n in inputs.values() if n not in values]
+            if missing:
+                if net in on_stack:
+                    raise SystemExit(f'eco: combinational loop through {net}')
+                on_stack.add(net)
+                stack.extend(missing)
+                continue
+            if function not in compiled:
+                compiled[function] = compile(function, master, 'eval')
+            values[net] = eval(compiled[function], {}, {p: values[n] for p, n in inputs.items()}) & mask
+            stack.pop()
+    return values, mask

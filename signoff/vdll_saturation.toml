@@ -19,105 +19,26 @@ except = [
   "hold_endpoint_1_28017142",
   "hold_endpoint_1_44617308",
   "hold_endpoint_2_10017444",
-  "place11367",
-  "place11368",
-  "place11600",
   "place11601",
-  "place11602",
-  "place12180",
-  "place12181",
-  "place12183",
-  "place12184",
-  "place12185",
-  "place12187",
-  "place12188",
-  "place12189",
-  "place12190",
-  "place13296",
-  "place13699",
-  "place13700",
-  "place13701",
-  "place13702",
-  "place13703",
-  "place14201",
-  "place14202",
-  "place14203",
-  "place14218",
-  "place14219",
-  "place14220",
-  "place14221",
-  "place15326",
   "u_regfile.bist_done_sg13g2_a22oi_1_B1_Y_sg13g2_a21o_1_A1",
   "u_regfile.bist_done_sg13g2_a22oi_1_B1_Y_sg13g2_a21o_1_A1_A2_sg13g2_a22oi_1_Y",
-  "u_regfile.bist_pending_sg13g2_o21ai_1_A2_Y_sg13g2_nand3_1_C",
-  "u_regfile.bist_pending_sg13g2_o21ai_1_A2_Y_sg13g2_nand3_1_C_A_sg13g2_a22oi_1_Y",
-  "u_regfile.bist_pending_sg13g2_o21ai_1_A2_Y_sg13g2_nand3_1_C_B_sg13g2_a21oi_1_Y",
-  "u_regfile.bist_pending_sg13g2_o21ai_1_A2_Y_sg13g2_nand3_1_C_B_sg13g2_a21oi_1_Y_B1_sg13g2_nor2b_1_B_N",
-  "u_regfile.bist_pending_sg13g2_o21ai_1_A2_Y_sg13g2_nand3_1_C_B_sg13g2_a21oi_1_Y_B1_sg13g2_nor2b_1_B_N_Y_sg13g2_inv_1_A",
-  "u_regfile.bist_pending_sg13g2_o21ai_1_A2_Y_sg13g2_nand3_1_C_B_sg13g2_a21oi_1_Y_B1_sg13g2_nor3_1_Y",
   "u_regfile.command_busy$_DFF_PN0__D_sg13g2_o21ai_1_Y",
   "u_regfile.command_busy_sg13g2_inv_1_A",
-  "u_regfile.command_write_sg13g2_inv_2_A_Y_sg13g2_nand2_2_B",
   "u_regfile.corr_buffer_sg13g2_a22oi_1_B1_Y_sg13g2_a21o_1_A1",
   "u_regfile.corr_buffer_sg13g2_a22oi_1_B1_Y_sg13g2_a21o_1_A1_A2_sg13g2_a22oi_1_Y",
   "u_regfile.interrupt_pending_sg13g2_nand2_1_Y",
-  "u_regfile.interrupt_pending_sg13g2_nand2_1_Y_A_sg13g2_nand2_1_Y",
   "u_regfile.phase_sg13g2_o21ai_1_A1",
   "u_regfile.phase_sg13g2_o21ai_1_A1_A2_sg13g2_inv_1_Y",
-  "u_regfile.read_stage_data[0]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[10]_sg13g2_a22oi_1_B1",
   "u_regfile.read_stage_data[11]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[12]_sg13g2_a221oi_1_A1",
-  "u_regfile.read_stage_data[12]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y",
-  "u_regfile.read_stage_data[12]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y_A1_sg13g2_o21ai_1_Y",
-  "u_regfile.read_stage_data[12]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y_A2_sg13g2_nand2_1_Y",
-  "u_regfile.read_stage_data[12]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y_B1_sg13g2_a22oi_1_Y",
-  "u_regfile.read_stage_data[12]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y_B2_sg13g2_a21oi_1_Y",
-  "u_regfile.read_stage_data[13]_sg13g2_a22oi_1_B1",
   "u_regfile.read_stage_data[14]_sg13g2_a221oi_1_B1",
   "u_regfile.read_stage_data[14]_sg13g2_a221oi_1_B1_C1_sg13g2_a221oi_1_Y",
   "u_regfile.read_stage_data[14]_sg13g2_a221oi_1_B1_C1_sg13g2_a221oi_1_Y_A1_sg13g2_o21ai_1_Y",
   "u_regfile.read_stage_data[14]_sg13g2_a221oi_1_B1_C1_sg13g2_a221oi_1_Y_A2_sg13g2_nand2_1_Y",
   "u_regfile.read_stage_data[14]_sg13g2_a221oi_1_B1_C1_sg13g2_a221oi_1_Y_B1_sg13g2_a22oi_1_Y",
   "u_regfile.read_stage_data[14]_sg13g2_a221oi_1_B1_C1_sg13g2_a221oi_1_Y_B2_sg13g2_a21oi_1_Y",
-  "u_regfile.read_stage_data[15]_sg13g2_a221oi_1_A1",
-  "u_regfile.read_stage_data[15]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y",
-  "u_regfile.read_stage_data[15]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y_A1_sg13g2_o21ai_1_Y",
-  "u_regfile.read_stage_data[15]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y_A2_sg13g2_nand2_1_Y",
-  "u_regfile.read_stage_data[15]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y_B1_sg13g2_a22oi_1_Y",
-  "u_regfile.read_stage_data[15]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y_B2_sg13g2_a21oi_1_Y",
-  "u_regfile.read_stage_data[16]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[17]_sg13g2_a221oi_1_A1",
-  "u_regfile.read_stage_data[17]_sg13g2_a221oi_1_A1_C1_sg13g2_nor4_1_Y",
-  "u_regfile.read_stage_data[17]_sg13g2_a221oi_1_A1_C1_sg13g2_nor4_1_Y_B_sg13g2_nor2_1_Y",
-  "u_regfile.read_stage_data[17]_sg13g2_a221oi_1_A1_C1_sg13g2_nor4_1_Y_C_sg13g2_nor2_1_Y",
-  "u_regfile.read_stage_data[17]_sg13g2_a221oi_1_A1_C1_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.read_stage_data[17]_sg13g2_a221oi_1_A1_C1_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y_C1_sg13g2_a21o_1_X",
-  "u_regfile.read_stage_data[18]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[19]_sg13g2_a22oi_1_B1",
   "u_regfile.read_stage_data[1]_sg13g2_a221oi_1_A1",
-  "u_regfile.read_stage_data[1]_sg13g2_a221oi_1_A1_C1_sg13g2_nor4_1_Y",
-  "u_regfile.read_stage_data[1]_sg13g2_a221oi_1_A1_C1_sg13g2_nor4_1_Y_B_sg13g2_nor2_1_Y",
-  "u_regfile.read_stage_data[1]_sg13g2_a221oi_1_A1_C1_sg13g2_nor4_1_Y_C_sg13g2_nor2_1_Y",
-  "u_regfile.read_stage_data[1]_sg13g2_a221oi_1_A1_C1_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.read_stage_data[1]_sg13g2_a221oi_1_A1_C1_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y_C1_sg13g2_a21o_1_X",
-  "u_regfile.read_stage_data[20]_sg13g2_a221oi_1_B1",
-  "u_regfile.read_stage_data[20]_sg13g2_a221oi_1_B1_C1_sg13g2_nor4_1_Y",
-  "u_regfile.read_stage_data[20]_sg13g2_a221oi_1_B1_C1_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.read_stage_data[21]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[22]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[23]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[24]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[25]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[26]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[27]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[28]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[29]_sg13g2_a22oi_1_B1",
   "u_regfile.read_stage_data[2]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[30]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[31]_sg13g2_a22oi_1_B1",
   "u_regfile.read_stage_data[3]_sg13g2_a22oi_1_B1",
-  "u_regfile.read_stage_data[4]_sg13g2_a22oi_1_B1",
   "u_regfile.read_stage_data[5]_sg13g2_nand2_1_B",
   "u_regfile.read_stage_data[6]_sg13g2_nand2_1_B",
   "u_regfile.read_stage_data[7]_sg13g2_a221oi_1_A1",
@@ -126,38 +47,18 @@ except = [
   "u_regfile.read_stage_data[7]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y_A2_sg13g2_nand2_1_Y",
   "u_regfile.read_stage_data[7]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y_B1_sg13g2_a22oi_1_Y",
   "u_regfile.read_stage_data[7]_sg13g2_a221oi_1_A1_C1_sg13g2_a221oi_1_Y_B2_sg13g2_a21oi_1_Y",
-  "u_regfile.read_stage_data[8]_sg13g2_a22oi_1_B1",
   "u_regfile.read_stage_data[9]_sg13g2_nand2_1_B",
   "u_regfile.response_data[0]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
   "u_regfile.response_data[0]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y",
-  "u_regfile.response_data[0]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[0]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[0]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_nand2_1_Y_B_sg13g2_inv_1_Y",
   "u_regfile.response_data[10]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[10]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[10]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_A1_sg13g2_inv_1_Y",
-  "u_regfile.response_data[10]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_B1_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[10]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_B2_sg13g2_a21oi_1_Y",
-  "u_regfile.response_data[10]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_C1_sg13g2_o21ai_1_Y",
   "u_regfile.response_data[11]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[11]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[11]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_A1_sg13g2_o21ai_1_Y",
-  "u_regfile.response_data[11]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_A2_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[11]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_B1_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[11]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_B2_sg13g2_a21oi_1_Y",
   "u_regfile.response_data[11]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_a21o_1_X",
   "u_regfile.response_data[11]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_a21o_1_X_A1_sg13g2_a22oi_1_Y",
   "u_regfile.response_data[11]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_a21o_1_X_A2_sg13g2_nand2_1_Y",
   "u_regfile.response_data[12]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y",
   "u_regfile.response_data[12]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y_A2_sg13g2_a221oi_1_Y",
   "u_regfile.response_data[12]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y_A2_sg13g2_a221oi_1_Y_C1_sg13g2_nor2b_1_Y",
-  "u_regfile.response_data[12]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y_A2_sg13g2_a221oi_1_Y_C1_sg13g2_nor2b_1_Y_A_sg13g2_nor2_2_A",
   "u_regfile.response_data[13]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[13]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[13]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_A1_sg13g2_o21ai_1_Y",
-  "u_regfile.response_data[13]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_A2_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[13]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_B1_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[13]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_B2_sg13g2_a21oi_1_Y",
   "u_regfile.response_data[13]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_a21o_1_X",
   "u_regfile.response_data[13]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_a21o_1_X_A2_sg13g2_nand2_1_Y",
   "u_regfile.response_data[14]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y",
@@ -166,117 +67,12 @@ except = [
   "u_regfile.response_data[15]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y",
   "u_regfile.response_data[15]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y_A2_sg13g2_a221oi_1_Y",
   "u_regfile.response_data[15]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y_A2_sg13g2_a221oi_1_Y_C1_sg13g2_nor2b_1_Y",
-  "u_regfile.response_data[16]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[16]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y",
-  "u_regfile.response_data[16]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[16]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_nand2_2_Y",
-  "u_regfile.response_data[17]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y",
-  "u_regfile.response_data[17]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y_A1_sg13g2_inv_1_Y",
-  "u_regfile.response_data[17]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y_A2_sg13g2_inv_1_Y",
-  "u_regfile.response_data[18]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[18]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[18]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[18]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y_A_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[18]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y_B_sg13g2_a21oi_1_Y",
-  "u_regfile.response_data[18]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_C_sg13g2_nand2b_1_Y",
-  "u_regfile.response_data[18]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_D_sg13g2_nand2b_1_Y",
-  "u_regfile.response_data[18]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_B_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[19]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[19]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y",
-  "u_regfile.response_data[19]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[19]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_nand2_2_Y",
   "u_regfile.response_data[1]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y",
-  "u_regfile.response_data[1]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y_A2_sg13g2_and4_1_X",
-  "u_regfile.response_data[1]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y_A2_sg13g2_and4_1_X_B_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[1]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y_A2_sg13g2_and4_1_X_C_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[1]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y_A2_sg13g2_and4_1_X_D_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[20]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y",
-  "u_regfile.response_data[20]$_SDFFCE_PN0P__D_sg13g2_o21ai_1_Y_A1_sg13g2_inv_1_Y",
-  "u_regfile.response_data[21]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[21]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y",
-  "u_regfile.response_data[21]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[21]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_nand2_2_Y",
-  "u_regfile.response_data[22]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[22]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[22]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[22]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y_A_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[22]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y_B_sg13g2_a21oi_1_Y",
-  "u_regfile.response_data[22]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_C_sg13g2_nand2b_1_Y",
-  "u_regfile.response_data[22]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_D_sg13g2_nand2b_1_Y",
-  "u_regfile.response_data[22]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_B_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[23]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[23]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y",
-  "u_regfile.response_data[23]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[23]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_nand2_2_Y",
-  "u_regfile.response_data[24]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[24]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y",
-  "u_regfile.response_data[24]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[24]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_nand2_2_Y",
-  "u_regfile.response_data[25]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[25]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[25]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[25]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y_B_sg13g2_a21oi_1_Y",
-  "u_regfile.response_data[25]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_B_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[26]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[26]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[26]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[26]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y_B_sg13g2_a21oi_1_Y",
-  "u_regfile.response_data[26]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_B_sg13g2_nand2_2_Y",
-  "u_regfile.response_data[27]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[27]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y",
-  "u_regfile.response_data[27]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_B_sg13g2_nor2_1_Y",
-  "u_regfile.response_data[27]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_C_sg13g2_nor2_1_Y",
-  "u_regfile.response_data[27]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[27]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y_C1_sg13g2_a21o_1_X",
-  "u_regfile.response_data[27]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_nand2_2_Y",
-  "u_regfile.response_data[28]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[28]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[28]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[28]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y_A_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[28]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y_B_sg13g2_a21oi_1_Y",
-  "u_regfile.response_data[28]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_C_sg13g2_nand2b_1_Y",
-  "u_regfile.response_data[28]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_D_sg13g2_nand2b_1_Y",
-  "u_regfile.response_data[28]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_B_sg13g2_nand2_2_Y",
-  "u_regfile.response_data[29]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[29]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y",
-  "u_regfile.response_data[29]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[29]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_nand2_2_Y",
   "u_regfile.response_data[2]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[2]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y",
-  "u_regfile.response_data[2]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_B_sg13g2_nor2_1_Y",
-  "u_regfile.response_data[2]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_C_sg13g2_nor2_1_Y",
-  "u_regfile.response_data[2]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[2]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y_C1_sg13g2_a21o_1_X",
   "u_regfile.response_data[2]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[30]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[30]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[30]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[30]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand2_1_Y_B_sg13g2_a21oi_1_Y",
-  "u_regfile.response_data[30]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_B_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[31]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[31]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y",
-  "u_regfile.response_data[31]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[31]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_nand2_2_Y",
   "u_regfile.response_data[3]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[3]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y",
-  "u_regfile.response_data[3]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_nor4_1_Y_D_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[3]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_B_sg13g2_nand2_1_Y",
   "u_regfile.response_data[4]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y",
-  "u_regfile.response_data[4]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[4]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_A1_sg13g2_inv_1_Y",
-  "u_regfile.response_data[4]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_B1_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[4]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_B2_sg13g2_a21oi_1_Y",
-  "u_regfile.response_data[4]$_SDFFCE_PN0P__D_sg13g2_nand3b_1_Y_A_N_sg13g2_a221oi_1_Y_C1_sg13g2_o21ai_1_Y",
   "u_regfile.response_data[5]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[5]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[5]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand3_1_Y",
-  "u_regfile.response_data[5]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand3_1_Y_A_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[5]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand3_1_Y_C_sg13g2_nand2_1_Y",
-  "u_regfile.response_data[5]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_C_sg13g2_nand2b_1_Y",
-  "u_regfile.response_data[5]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_D_sg13g2_nand2b_1_Y",
-  "u_regfile.response_data[5]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_B_sg13g2_a21o_1_X",
-  "u_regfile.response_data[5]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_B_sg13g2_a21o_1_X_A1_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[5]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_B_sg13g2_a21o_1_X_A2_sg13g2_a22oi_1_Y",
   "u_regfile.response_data[5]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_D_sg13g2_nand2_1_Y",
   "u_regfile.response_data[6]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y",
   "u_regfile.response_data[6]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y",
@@ -285,20 +81,12 @@ except = [
   "u_regfile.response_data[6]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand3_1_Y_C_sg13g2_nand2_1_Y",
   "u_regfile.response_data[6]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_C_sg13g2_nand2b_1_Y",
   "u_regfile.response_data[6]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_D_sg13g2_nand2b_1_Y",
-  "u_regfile.response_data[6]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_B_sg13g2_a21o_1_X",
-  "u_regfile.response_data[6]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_B_sg13g2_a21o_1_X_A1_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[6]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_B_sg13g2_a21o_1_X_A2_sg13g2_a22oi_1_Y",
   "u_regfile.response_data[6]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_D_sg13g2_nand2_1_Y",
   "u_regfile.response_data[7]$_SDFFCE_PN0P__D_sg13g2_nand2b_1_Y",
   "u_regfile.response_data[7]$_SDFFCE_PN0P__D_sg13g2_nand2b_1_Y_A_N_sg13g2_a21oi_1_Y",
   "u_regfile.response_data[7]$_SDFFCE_PN0P__D_sg13g2_nand2b_1_Y_A_N_sg13g2_a21oi_1_Y_A1_sg13g2_a22oi_1_Y",
   "u_regfile.response_data[7]$_SDFFCE_PN0P__D_sg13g2_nand2b_1_Y_A_N_sg13g2_a21oi_1_Y_A2_sg13g2_a22oi_1_Y",
   "u_regfile.response_data[8]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y",
-  "u_regfile.response_data[8]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_or4_1_X",
-  "u_regfile.response_data[8]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_or4_1_X_D_sg13g2_a221oi_1_Y",
-  "u_regfile.response_data[8]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_C_sg13g2_a21o_1_X",
-  "u_regfile.response_data[8]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_C_sg13g2_a21o_1_X_A1_sg13g2_a22oi_1_Y",
-  "u_regfile.response_data[8]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_C_sg13g2_a21o_1_X_A2_sg13g2_a22oi_1_Y",
   "u_regfile.response_data[9]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y",
   "u_regfile.response_data[9]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y",
   "u_regfile.response_data[9]$_SDFFCE_PN0P__D_sg13g2_nand4_1_Y_A_sg13g2_nand4_1_Y_A_sg13g2_nand3_1_Y",
@@ -317,11 +105,6 @@ except = [
   "u_regfile.sat_half_sg13g2_a22oi_1_B1_Y_sg13g2_nand3_1_B",
   "u_regfile.sat_half_sg13g2_a22oi_1_B1_Y_sg13g2_nand3_1_B_A_sg13g2_a22oi_1_Y",
   "u_regfile.sat_half_sg13g2_a22oi_1_B1_Y_sg13g2_nand3_1_B_C_sg13g2_nand2_1_Y",
-  "u_regfile.update_busy_sg13g2_a22oi_1_B1",
-  "u_regfile.update_busy_sg13g2_a22oi_1_B1_Y_sg13g2_nand4_1_C",
-  "u_regfile.update_busy_sg13g2_a22oi_1_B1_Y_sg13g2_nand4_1_C_A_sg13g2_a21oi_1_Y",
-  "u_regfile.update_busy_sg13g2_a22oi_1_B1_Y_sg13g2_nand4_1_C_A_sg13g2_a21oi_1_Y_B1_sg13g2_and2_1_X",
-  "u_regfile.update_busy_sg13g2_a22oi_1_B1_Y_sg13g2_nand4_1_C_D_sg13g2_a22oi_1_Y",
   # new registers, each on an existing clock leaf net
   "saturation_relay$_DFF_PN0_",
   "u_engine.saturation$_DFF_PN0_",
