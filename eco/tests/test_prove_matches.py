@@ -4,7 +4,7 @@ import glob
 import os
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'eco'))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'))
 from netlist import Netlist, read_directions, read_functions, simulate  # noqa: E402
 from prove_matches import prove  # noqa: E402
 
