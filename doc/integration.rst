@@ -8,35 +8,38 @@ The figures come from run release-5 (commit 75b8a16, release 1.2), which is sign
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2's layout with the saturation status added by a functional ECO: ``IRQ_STATUS.SATURATED``, its enable in ``IRQ_ENABLE``, the new read-only register ``SATURATION_COUNT`` at 0x0020, and version 2 in ``ID`` (interface, Registers and Saturation status). Software that checks the version must accept 2. The ports, pins, pin order, outline, supply pins and clock tree's buffers are release 1.2's, checked by sign-off against release 1.2's database. The figures below are those of release 1.2, and the table gives where release 1.3's layout differs, from the views of run release-6's ECO layout and the sign-off of run release-6b, whose layout adds only fill cells over emptied sites to it. The views pass the same 33 read-back comparisons.
+Release 1.3 is release 1.2's layout with the saturation status added by a functional ECO: ``IRQ_STATUS.SATURATED``, its enable in ``IRQ_ENABLE``, the new read-only register ``SATURATION_COUNT`` at 0x0020, and version 2 in ``ID`` (interface, Registers and Saturation status). Software that checks the version must accept 2. The ports, pins, pin order, outline, supply pins and clock tree's buffers are release 1.2's, checked by sign-off against release 1.2's database. Release 1.3 is commit d782cfa, signed off by run release-7. The figures below are those of release 1.2, and the table gives where release 1.3's layout differs, from run release-7 and its views. The views pass the same 33 read-back comparisons.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - release 1.2 (run release-5)
-     - release 1.3 (runs release-6 and release-6b)
+     - release 1.3 (run release-7)
    * - LEF abstract
      - 
      - unchanged, byte for byte
    * - Liberty models
      - 
-     - the same pins and arcs; values moved by 9 ps at the median, and by up to 0.363 ns on the south-edge test outputs (``scan_out[0]`` at the slow corner's largest table load)
-   * - earliest clock-to-output of ``s_axi_rdata[0]``, fast corner
+     - the same pins, arcs and table sizes; values moved by 2.4 ps at the median at the slow corner and 0.7 ps at the fast corner, and by at most 0.086 ns (``bist_fail[2]``'s clock-to-output at the slow corner)
+   * - earliest clock-to-output of ``s_axi_rdata[0]``, fast corner, early model
      - 1.3407 ns
-     - 1.3436 ns
+     - 1.3432 ns
+   * - setup and hold, slow corner
+     - +0.230 ns, +0.243 ns
+     - +0.145 ns, +0.245 ns
    * - clock insertion and skew, slow corner
      - 2.638 ns, 0.542 ns
-     - 2.635 ns, 0.540 ns
+     - 2.630 ns, 0.542 ns
    * - ``scan_en`` insertion, slow and fast corner
      - 2.014 ns, 0.849 ns
-     - 2.410 ns, 0.977 ns
+     - 2.382 ns, 0.953 ns
    * - scan chain lengths
      - 831 to 834 flip-flops
-     - 831 to 834, and 854 in chain 3
+     - 831 to 834, and 853 in chain 3
    * - power on the sustained workload, typical corner
      - 22.878 mW
-     - 23.127 mW
+     - 23.100 mW
    * - static IR drop
      - 0.854 mV
      - 0.854 mV

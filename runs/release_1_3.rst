@@ -36,13 +36,20 @@ The trials ran the stage on a copy of run release-5's repaired database, at seve
    * - e5
      - e4 with the clock gate's enable rebuilt
      - sign-off: ``equiv``, ``rtl``, setup (+0.183 ns), hold (+0.084 ns), antenna, structure and frozen passed; ``nets_rerouted`` 1,912
+   * - e6
+     - b222cc1's stage (release-6b) with nets matched by function as well as by structure, each match proved by SAT, on release-6's rebuilt database
+     - sign-off: 30 checks passed, DRC, LVS, ``equiv`` and ``rtl`` among them; ``nets_rerouted`` 916 against the goal of 1,100; the goals check failed only on the pending row, under which nothing failed any more
 
 Each trial decided one change to the stage. e1 showed that the router can leave a wide-wire net open where it reworks part of it, as in release 1.2's repair. Laying every such net out again (e2) closed it but rerouted 231 of them, so the stage now checks every wide-wire net after each routing round and lays out again only those that came out open (46 on e5). e2's equivalence check named the registers that decode the new address register as well, since it compares next-state functions with every register output free, so ``eco/saturation/registers.txt`` lists them. Its setup miss came from the repair judging the new cells at their placement targets before they were legal: the counter's 13-level carry chain then spread over five rows. The repair now runs once every new cell is legal. e3 showed that the flow's filler placement cannot run on a filled layout. e4 showed that the register that a clock gate gates also carries the gate's enable in the equivalence check.
+
+e6 answers the goal on rerouted nets, which release-6b missed with 1,914. A comparison of the DEF files that sign-off's frozen check wrote for release-6b (start and final, read with a script outside the flow) gave 609 new nets, 307 removed, 583 nets with changed pins and 515 rerouted with unchanged pins, so the cone copy itself caused most of the count. It copied 560 gates, since synthesis of the patched RTL builds much of the unchanged read multiplexer from other gates than release 1.2's netlist, and a match by structure finds only nets built alike. The cone copy now simulates both netlists over the same 8,192 input patterns at register outputs, macro outputs and ports and takes a net from the layout where its values equal those of a net of the old netlist, once Yosys's SAT solver has proved the pair equal (``eco/prove_matches.py``). The patterns are biased as well as uniform, since with 4,096 uniform patterns alone 1,545 pairs of nets in the divider's carry logic, which are 1 in 62 of them, look equal and are not. On release-6's database 63 nets were taken by function and all 63 were proved; the copy fell to 229 gates and 90 swept, with 265 cells added. The test ``eco/tests/test_prove_matches.py`` shows the proof refusing a pair that differs.
+
+Of e6's rerouted nets, the same DEF comparison counts 168 wide-wire nets whose only change is the TAPER mark on vias at their pins, which the detailed routing drops, and 46 wide-wire nets that the first routing round left open and the second laid out again, as many as on e5 and release-6b. Neither was changed for the release.
 
 ECO stage of the release run
 ----------------------------
 
-The figures are those of run release-6, and they equal trial e5's.
+The figures are those of run release-7, and they equal trial e6's (the two ECO databases are equal byte for byte).
 
 .. list-table::
    :header-rows: 1
@@ -50,13 +57,13 @@ The figures are those of run release-6, and they equal trial e5's.
    * - step
      - result
    * - cone copy
-     - 24 new registers (16 ``saturation_count``, ``saturation_seen``, ``update_saturated``, ``target_count``, ``irq_status[2]``, ``irq_enable[2]``, the relay, the engine's ``saturation`` and ``clipped``), 36 registers with a new cone (``response_data[31:0]``, ``response_error``, ``response_valid``, ``command_busy``, ``u_axi_slave.irq``), one clock gate with a new enable; 560 gates copied, 53 of them fanout buffers and 16 enable multiplexers, 307 gates of the old cones swept, 25 old loads moved behind a fanout buffer
+     - 24 new registers (16 ``saturation_count``, ``saturation_seen``, ``update_saturated``, ``target_count``, ``irq_status[2]``, ``irq_enable[2]``, the relay, the engine's ``saturation`` and ``clipped``), 36 registers with a new cone (``response_data[31:0]``, ``response_error``, ``response_valid``, ``command_busy``, ``u_axi_slave.irq``), one clock gate with a new enable; 63 nets taken from the layout by function, each proved, none refused; 229 gates copied, 23 of them fanout buffers and 16 enable multiplexers, 90 gates of the old cones swept, 10 old loads moved behind a fanout buffer
    * - repair on the new nets
-     - 17 buffers for 15 fanout violations, 3 hold buffers (worst hold -0.565 ns before, on ``u_axi_slave.irq``, whose old cone held the hold delay cells that the sweep removed), no setup violation, no cell of the start resized
+     - 3 buffers for 2 fanout violations and 2 hold buffers for 13 hold violations (worst hold -0.567 ns before, on ``u_axi_slave.irq``, whose old cone held the hold delay cells that the sweep removed; +0.097 ns after, on the scaled estimates), no endpoint delay cell, no setup violation, no cell of the start resized; the 12 cells that the repair added or resized were placed again
    * - placement
-     - 609 new cells placed in the room of 1,444 fill and decap cells, no cell of the start moved
+     - 265 new cells placed in the room of 691 fill and decap cells, 278 fill cells over emptied sites, no cell of the start moved
    * - routing
-     - 1,189 nets with new pins; round 1 left 13 gate pins over the antenna ratio and 46 wide-wire nets open, round 2 (13 diodes, 46 nets laid out again) left none, and every routed net connects all of its pins
+     - 525 nets routed again; round 1 left 4 gate pins over the antenna ratio and 46 wide-wire nets open, round 2 (4 diodes, 46 nets laid out again) left none, and every routed net connects all of its pins
 
 Release runs
 ------------
@@ -72,42 +79,52 @@ Run release-6 was ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` from a clea
 
 The markers lie in the register file's area, beside empty sites between cells: at (768.96, 763.56) four sites of a row stand empty between ``FILLER_198_1579`` and a new fill cell. The trials had filled every gap with the flow's filler placement (e2) or had not been through DRC (e4, e5). The change empties the places of the 307 swept gates and of the cells that are placed a second time, and covering the sites that they emptied on release-6's layout takes 898 fill cells, while the start's own empty sites take none. Commit b222cc1 fills them. A clean-checkout run of it did not fit in the session, so run release-6b ran its ECO stage (``bash eco/stage.sh saturation base_eco 8``) and then ``SIGNOFF_ARGS=--record bash scripts/signoff.sh`` on the ECO layout, from a clean clone of b222cc1 with release-6's rebuilt release 1.2 database and its extraction copied into ``build/``.
 
-Run release-6b took 25 min for the stage and 29 min for the sign-off. Its stage put 898 fill cells over emptied sites before routing and none after the second round; the cone copy, the repair, the room and the routing rounds gave the figures above. ``signoff/vdll_saturation.toml`` ended SIGNOFF OPEN: 29 checks passed, DRC among them, and the goal on rerouted nets is open (``signoff/pending``). Every own script passed on the ECO layout.
+Run release-6b took 25 min for the stage and 29 min for the sign-off. Its stage copied 560 gates (53 fanout buffers and 16 enable multiplexers among them), swept 307, added 609 cells in the room of 1,444 fill and decap cells, put 898 fill cells over emptied sites, and routed 1,189 nets with new pins in two rounds (13 diodes, 46 wide-wire nets laid out again). ``signoff/vdll_saturation.toml`` ended SIGNOFF OPEN: 29 checks passed, DRC among them, and the goal on rerouted nets was open with 1,914 (``signoff/pending`` then). Setup was +0.183 / +2.060 / +2.622 ns and hold +0.210 / +0.144 / +0.083 ns (slow, typical, fast), power 23.127 mW, and every own script passed on the ECO layout. Trial e6 followed it.
+
+Two clean-checkout runs were started and stopped before they decided anything: one of 294251c, stopped during release 1.2's repair once trial e6 had met the goal, and one of 12ab5cb, stopped after 15 minutes when the local CI run found that the new test of the match proof was copied into the patched sources, where it could not import ``eco/``. Commit d782cfa moved the test to ``eco/tests``.
+
+Run release-7 was ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` from a clean clone of d782cfa with an empty ``build/``, nothing committed into it while it ran, in 2 h 27 min. Its release 1.2 database equals run release-6's byte for byte, and ``signoff/vdll.toml`` passed on it (SIGNOFF PASS, 29 checks) with every own script. The ECO stage ran beside that sign-off, and ``signoff/vdll_saturation.toml`` then passed on the ECO layout: SIGNOFF PASS, 30 checks, none open, DRC and LVS clean, with every own script passing. It wrote ``runs/signoff.csv``. ``signoff run signoff/vdll_saturation.toml --release`` then passed the release bars on the same layout: SIGNOFF PASS, 31 checks, the record among them.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.2 (release-5)
-     - release 1.3 (release-6b)
+     - release 1.2 (release-7, equal to release-5)
+     - release 1.3 (release-7)
    * - setup, slow / typical / fast
      - +0.230 / +2.271 / +2.727 ns
-     - +0.183 / +2.060 / +2.622 ns
+     - +0.145 / +2.277 / +2.727 ns
    * - hold, slow / typical / fast
      - +0.243 / +0.158 / +0.097 ns
-     - +0.210 / +0.144 / +0.083 ns
+     - +0.245 / +0.159 / +0.094 ns
    * - clock insertion and skew, slow corner (own check)
      - 2.638 ns, 0.542 ns
-     - 2.635 ns, 0.540 ns
-   * - ``scan_en`` insertion, slow corner (own check)
-     - 2.014 ns
-     - 2.410 ns
+     - 2.630 ns, 0.542 ns
+   * - clock insertion and skew, fast corner (own check)
+     - 1.123 ns, 0.237 ns
+     - 1.120 ns, 0.237 ns
+   * - ``scan_en`` insertion, slow and fast corner (own check)
+     - 2.014 ns, 0.849 ns
+     - 2.382 ns, 0.953 ns
    * - power, sustained workload, typical corner
      - 22.878 mW (clock network 7.238)
-     - 23.127 mW (clock network 7.331)
+     - 23.100 mW (clock network 7.318)
    * - static IR drop
      - 0.854 mV
      - 0.854 mV
    * - cell area, wire length
-     - 826,789 um2, 2,683,540 um
-     - 830,961 um2, 2,767,100 um
+     - 826,789 um2, 2,683,543 um
+     - 829,912 um2, 2,717,719 um
    * - cells added, removed, resized, moved; nets rerouted
      - 
-     - 609, 307, 0, 0; 1,914 (goal at most 1,100, open)
+     - 265, 90, 0, 0; 916 (goal at most 1,100)
+   * - scan chains
+     - 831 to 834 flip-flops
+     - 831 to 834, and 853 in chain 3
    * - DRC, LVS
      - clean
      - clean
 
-The worst setup path of the ECO layout is old logic whose wires the router laid again (``u_channel_bank.dump_select[0]`` to ``dump_value[2]``, +0.183 ns). The worst paths through the copied gates, from ``scripts/report_margin.tcl`` with ``REPORT_THROUGH='eco_saturation_*'`` on the sign-off extraction of release-6b, have +0.642 ns of setup at the slow corner (``u_regfile.target_ram[3]`` to ``response_data[15]``) and +0.177 ns of hold at the fast corner (``target_count`` to ``response_error``). The accumulator loop keeps +2.232 ns at the slow corner.
+The worst setup path of the ECO layout runs through the new logic: the carry of ``SATURATION_COUNT``, from ``saturation_count[1]`` to ``saturation_count[12]``, with +0.145 ns at the slow corner. The worst hold path through the copied gates has +0.195 ns at the fast corner (``target_count`` to ``response_error``). Both are read with ``scripts/report_margin.tcl`` and ``REPORT_THROUGH='eco_saturation_*'`` on release-7's sign-off extraction. The accumulator loop keeps +2.255 ns at the slow corner.
 
-Not run: a clean-checkout ``make signoff`` of b222cc1, ``signoff run --release`` on the ECO configuration (it cannot pass while the goal is open), and ``make views`` on release-6b's layout.
+``make views`` on release-7's ECO layout built every view, and all 33 read-back comparisons passed. Against release-5's views, the LEF is unchanged byte for byte, and the Liberty models have the same pins, arcs and table sizes; their values moved by 2.4 ps at the median at the slow corner and 0.7 ps at the fast corner (over all 1,884 table values of each model, read with a script outside the flow), at most 0.086 ns in ``bist_fail[2]``'s clock-to-output at the slow corner. The earliest clock-to-output of ``s_axi_rdata[0]`` at the fast corner is 1.3432 ns in the early model (1.3437 ns on the layout).

@@ -30,3 +30,5 @@ e4,2026-12-26,"uncommitted ECO stage on release-5's database (36 registers, repa
 e5,2026-12-26,9ac9835's ECO stage on release-5's database,8,ECO layout: sign-off without DRC passes equiv rtl slack antenna and frozen,0.183,0.000,0.084,0,not run,,release_1_3.rst
 release-6,2026-12-26,9ac9835,8,make signoff from a clean checkout: vdll SIGNOFF PASS; vdll_saturation SIGNOFF FAIL (drc) with the nets_rerouted goal open,0.183,0.000,0.084,0,17,830961,release_1_3.rst
 release-6b,2026-12-26,b222cc1 (ECO stage and ECO sign-off from release-6's rebuilt release 1.2 database),8,ECO layout: vdll_saturation SIGNOFF OPEN with the nets_rerouted goal pending,0.183,0.000,0.083,0,0,830961,release_1_3.rst
+e6,2026-12-26,"the ECO stage of 12ab5cb, run before its commit, on release-6's rebuilt database",8,ECO layout: vdll_saturation 30 checks passed; goals failed only on the pending row; nets_rerouted 916,0.145,0.000,0.094,0,0,829912,release_1_3.rst
+release-7,2026-12-26,d782cfa,8,make signoff from a clean checkout: vdll SIGNOFF PASS; vdll_saturation SIGNOFF PASS,0.145,0.000,0.094,0,0,829912,release_1_3.rst

@@ -15,17 +15,17 @@ vdll,synth_cells,42200
 vdll,timed_endpoints,44902
 vdll,wire_length_um,2.68354e+06
 vdll_saturation,bench_update_cycles,3089
-vdll_saturation,cell_area_um2,830961
+vdll_saturation,cell_area_um2,829912
 vdll_saturation,core_area_um2,1.94736e+06
 vdll_saturation,core_aspect,1.40008
 vdll_saturation,die_area_um2,2.00904e+06
 vdll_saturation,excepted_endpoints,9914
 vdll_saturation,exceptions,11
-vdll_saturation,hold_slack_ns,0.082956
+vdll_saturation,hold_slack_ns,0.094075
 vdll_saturation,max_delays_ns,7.27
 vdll_saturation,period_ns,7.27
-vdll_saturation,power_mw,23.1266
-vdll_saturation,setup_slack_ns,0.182951
+vdll_saturation,power_mw,23.1001
+vdll_saturation,setup_slack_ns,0.14509
 vdll_saturation,synth_cells,42334
 vdll_saturation,timed_endpoints,45068
-vdll_saturation,wire_length_um,2.7671e+06
+vdll_saturation,wire_length_um,2.71772e+06

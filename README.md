@@ -4,7 +4,7 @@ Icefield-VDLL is the vector delay lock loop of a GEO spacecraft GPS receiver. It
 
 <img src="runs/final_layout.png" width="420" alt="routed layout">
 
-Release 1.2 is signed off. Run release-5, `make signoff` from a clean checkout of commit 75b8a16 with an empty `build/`, ended SIGNOFF PASS (29 checks passed, none open) at the slow, typical and fast corners in both modes, every own script passed, and `signoff run signoff/vdll.toml --release` then passed the release bars on the same layout. Release 1.2 draws 22.9 mW on the sustained workload, 24.9% below release 1.1. Release 1.3 adds the saturation status as a functional ECO on release 1.2's layout and is not yet signed off (see Release 1.3).
+Release 1.2 is signed off. Run release-5, `make signoff` from a clean checkout of commit 75b8a16 with an empty `build/`, ended SIGNOFF PASS (29 checks passed, none open) at the slow, typical and fast corners in both modes, every own script passed, and `signoff run signoff/vdll.toml --release` then passed the release bars on the same layout. Release 1.2 draws 22.9 mW on the sustained workload, 24.9% below release 1.1. Release 1.3 adds the saturation status as a functional ECO on release 1.2's layout: run release-7, `make signoff` from a clean checkout of commit d782cfa, ended SIGNOFF PASS on both layouts with every own script passing (see Release 1.3).
 
 ## Targets and results
 
@@ -41,9 +41,9 @@ Placement of run release-5 coloured by unit (`make images`); the flow changes of
 
 ## Closed and open
 
-Closed: the specification and review table (`doc/`), the bit-exact reference model and its tests, the RTL at full size, the testbench against the model (12 runs), coverage and mutants, constraints for `func` and `shift`, synthesis, the frozen outline, floorplan, power grid with core Metal5 stripes, scan stitching, the clock tree with its trunk and clock nets on Metal4 and Metal5, decaps (1.49 nF), routing, antenna repair, the post-route repair stage, GDS, the hand-off views, and every sign-off check of release 1.2.
+Closed: release 1.3's functional ECO and its sign-off (run release-7); the specification and review table (`doc/`), the bit-exact reference model and its tests, the RTL at full size, the testbench against the model (12 runs), coverage and mutants, constraints for `func` and `shift`, synthesis, the frozen outline, floorplan, power grid with core Metal5 stripes, scan stitching, the clock tree with its trunk and clock nets on Metal4 and Metal5, decaps (1.49 nF), routing, antenna repair, the post-route repair stage, GDS, the hand-off views, and every sign-off check of release 1.2.
 
-Open, release 1.3: the clean-checkout `make signoff` of commit b222cc1, and its `signoff run --release`, which cannot pass while the pending row below stands. The pending list (`signoff/pending`) holds one row, the ECO's own goal of at most 1,100 rerouted nets (1,914 measured on run release-6b).
+Open, release 1.3: nothing; `signoff/pending` is empty. The release bars of the ECO configuration passed (`signoff run --release`).
 
 Open, release 1.2: nothing. Release 1.2 meets its power target with the clock tree's buffers alone, and its RTL is release 1.1's. Items that were listed after release 1.0 (port drivers, `scan_en` timing, the Liberty models for hold, the margin on the worst paths and the placement pictures) are closed in release 1.1, and the change of 6e2806e (skew padding inside the incremental global-route round) ran through the whole `make signoff` of run release-4.
 
@@ -56,8 +56,11 @@ Weaknesses seen and left:
 
 - Release 1.3: the write-backs of disabled channels count, so a disabled channel with out-of-range words sets `SATURATED` at every update (review R26, the remedy needs a program change); a tick inside an update clears `VALID` for the update's remaining residual write-backs, unlike the model (R29, as in release 1.2). Both are stated in the interface.
 - Release 1.3: the count's hold at 0xFFFF is checked on the RTL only, by the long run of the hand-mutant script, not in the twelve bench runs and so not in the gate-level simulations. Two hand mutants (the 32-bit limit of `u_corr_ram` write-backs and a cleared write-back flagged) are unreachable with the program ROM, which a model test proves.
-- Release 1.3: `scan_en` reaches its last load 2.410 ns after the pin at the slow corner, 0.09 ns inside its target, and chain 3 is 20 flip-flops longer than the others. The new registers' reset and scan enables hang on buffers that each take one load of a full tree net, placed where the first new register needed one.
-- Release 1.3: the ECO's Liberty figures at the south-edge test outputs moved by up to 0.363 ns (`scan_out[0]`, slow corner, largest table load); the cause was not traced.
+- Release 1.3: `scan_en` reaches its last load 2.382 ns after the pin at the slow corner, 0.118 ns inside its target, and chain 3 is 19 flip-flops longer than the others. The new registers' reset and scan enables hang on buffers that each take one load of a full tree net, placed where the first new register needed one.
+- Release 1.3: the Liberty values of the ECO layout moved by up to 0.086 ns against release 1.2's, in the clock-to-output of `bist_fail[2]` at the slow corner; the cause was not traced. (The views of release-6's layout, from the first cone copy, had moved `scan_out[0]` by 0.363 ns.)
+- Release 1.3: the cone copy takes a net from the layout by function only where simulation finds a candidate and SAT proves it, so a net of the same function that simulation misses is copied again (no such net is known). The ECO's worst setup path is the new counter's carry (+0.145 ns at the slow corner), 0.085 ns less than release 1.2's worst.
+- Release 1.3: the frozen exceptions name the 90 swept gates as well as the 24 new clock sinks, since sign-off counts a swept gate as a removed cell of the start; it does not count removed fill or decaps.
+- Release 1.3: a comparison of the start and final DEF files that sign-off's frozen check wrote for trial e6 (a script outside the flow; e6's database equals release-7's byte for byte) finds 399 nets rerouted with unchanged pins. 168 of them are wide-wire nets whose only change is the TAPER mark on vias at their pins, which detailed routing drops, and 46 wide-wire nets were left open by the first routing round and laid out again in the second. Neither was changed, since the goal on rerouted nets is met.
 
 - The floorplan regions are placement guides, not fences (GPL-0301 with fences).
 - The flow's own grid analysis, which orders the decap placement, reads the layer resistances from the platform's RC setup (Metal1 1.367 ohm/sq instead of the kit's 0.135), so the decaps fill the free sites in a slightly wrong order. The sign-off IR drop is not affected.
@@ -92,17 +95,17 @@ Other targets: `make synth`, `floorplan`, `place`, `report-place`, `images` (pla
 
 ## Release 1.3
 
-Release 1.3 is not yet signed off. Run release-6, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` from a clean checkout of commit 9ac9835 with an empty `build/` (2 h 22 min), rebuilt release 1.2's layout bit for bit (the same DEF as run release-5), signed it off again with SIGNOFF PASS (29 checks) and every own script passing, then ran the ECO and signed off its layout: SIGNOFF FAIL with 28 checks passed, DRC failed (10 NW.b, 1 pSD.b and 6 pSD.k markers where the change had left sites empty between cells, among them the places of the 307 swept gates) and the goal on rerouted nets open, and every own script passed. Commit b222cc1 fills the sites that the change empties, and run release-6b ran its ECO stage and the ECO sign-off from release-6's rebuilt release 1.2 database. Run release-6b ended SIGNOFF OPEN for `signoff/vdll_saturation.toml`: 29 checks passed, DRC among them, and the goal on rerouted nets open, with every own script passing on the ECO layout (scan shift through all 8 chains, four-state reset simulation, clock check at both corners, densities, TopMetal2, feed points). It wrote the ECO configuration's rows of `runs/signoff.csv`. A clean-checkout run of b222cc1 and `signoff run --release` on it have not been made.
+Release 1.3 is commit d782cfa, signed off by run release-7 on 2026-12-26: a clean checkout with an empty `build/`, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` in 2 h 27 min, nothing committed into the checkout while it ran. It rebuilt release 1.2's repaired database byte for byte (the same database as run release-6, whose layout equals release-5's) and signed it off again with `signoff/vdll.toml`: SIGNOFF PASS, 29 checks. It then ran the ECO stage and signed off the ECO layout with `signoff/vdll_saturation.toml`: SIGNOFF PASS, 30 checks, none open. Every own script passed on both layouts (scan shift through all 8 chains, four-state reset simulation, clock check at both corners, densities, TopMetal2, feed points). The run wrote `runs/signoff.csv`. `signoff run signoff/vdll_saturation.toml --release` then passed the release bars on the same layout (SIGNOFF PASS, 31 checks, the record among them).
 
 `make` still builds release 1.2; release 1.3 is release 1.2's repaired database with the ECO. What changed:
 
 - Registers: `IRQ_STATUS.SATURATED` (bit 2, RW1C), its enable in `IRQ_ENABLE`, `SATURATION_COUNT` at 0x0020, and version 2 in `ID`. The rules, among them the review's R24 to R33, are in the interface's Saturation status section. No port changed.
 - The RTL, model and testbench changes are the patches in `eco/saturation`, applied by `eco/apply.sh` to a copy in `build/eco/saturation/source`. The bench keeps its twelve runs, with new checks in eleven of them. The hold of the count at 0xFFFF needs about 6.3 million cycles, so it runs outside the twelve, in the hand-mutant script of the patched copy.
-- The ECO stage (`eco/stage.sh`, specification, Functional ECO) resynthesizes the patched RTL with the frozen settings and copies the cones of 24 new registers and 36 changed ones into the database: 609 cells added (560 copied gates with the 24 registers, 20 repair buffers and 5 resized copies among them), 307 gates swept, no cell of the start moved or resized, 1,444 fill and decap cells removed for room, 13 antenna diodes, 1,914 nets rerouted (release-6b). Its own goal of at most 1,100 rerouted nets, set before the first ECO layout existed, from a cone copy that had missed 18 of the 36 changed registers, is not met and stands in `signoff/pending`; it is kept as written. The trials are in `runs/release_1_3.rst`.
-- Release 1.2 to 1.3 (runs release-5 and release-6b): setup +0.230 / +2.271 / +2.727 to +0.183 / +2.060 / +2.622 ns, hold +0.243 / +0.158 / +0.097 to +0.210 / +0.144 / +0.083 ns (slow, typical, fast); clock insertion 2.638 to 2.635 ns and skew 0.542 to 0.540 ns at the slow corner; `scan_en` insertion 2.014 to 2.410 ns (target 2.5 ns), since the new registers' scan enables hang on buffers that each take one load of a full tree net; power 22.878 to 23.127 mW (clock network 7.238 to 7.331 mW, target 24.4 mW); IR drop 0.854 mV in both; cell area 826,789 to 830,961 um2; wire 2,683,540 to 2,767,100 um; DRC and LVS clean. The worst path through the new logic has +0.642 ns of setup at the slow corner (`u_regfile.target_ram[3]` to `response_data[15]`) and +0.177 ns of hold at the fast corner (`target_count` to `response_error`), read with `REPORT_THROUGH='eco_saturation_*'` in `scripts/report_margin.tcl`. Chain 3 holds 854 flip-flops (831 to 834 before), since 20 of the new registers joined it.
-- `make views` built the views of release-6's ECO layout (before the fill of emptied sites); all 33 read-back comparisons pass. The LEF is byte for byte release 1.2's. The Liberty models keep their pins and arcs, and their values moved by 9 ps at the median; the earliest clock-to-output of `s_axi_rdata[0]` at the fast corner is 1.3436 ns (1.3407 ns in release 1.2). The largest changes are on the south-edge test outputs, up to 0.363 ns at `scan_out[0]`'s largest table load at the slow corner.
-- `runs/release_1_3_eco.png` shows the ECO's cells on release-6b's layout: 622 cells added (black, the 13 diodes among them), 307 removed (blue), over the cells of the start (grey). It is written by `eco/picture.py` from two `eco/dump.tcl` listings and drawn by `flow/images_units.py`. `runs/final_layout.png` is release-6b's routed layout.
-- `signoff/vdll_saturation.toml` signs off the ECO layout with the same limits, a `[frozen]` table against release 1.2's database (ports, pins, pin order, outline, placement and clock tree, with the 307 swept gates and the 24 new clock sinks excepted), and goals on the ECO's size.
+- The ECO stage (`eco/stage.sh`, specification, Functional ECO) resynthesizes the patched RTL with the frozen settings and copies the cones of 24 new registers and 36 changed ones into the database. A net of a new cone is taken from the layout where release 1.2's netlist has a net of the same structure, or of the same function proved by SAT (63 nets), so that 229 gates are copied (23 fanout buffers and 16 enable multiplexers among them) and 90 gates swept. The repair of the new nets adds 3 fanout buffers and 2 hold buffers. Run release-7: 265 cells added, 90 removed, none of the start moved or resized, 691 fill and decap cells removed for room, 278 fill cells over emptied sites, 4 antenna diodes, 916 nets rerouted against the ECO's own goal of at most 1,100. The trials, among them the runs that missed that goal with 1,375 to 1,914 rerouted nets before the cone copy matched by function, are in `runs/release_1_3.rst`.
+- Release 1.2 to 1.3 (run release-7 for both): setup +0.230 / +2.271 / +2.727 to +0.145 / +2.277 / +2.727 ns, hold +0.243 / +0.158 / +0.097 to +0.245 / +0.159 / +0.094 ns (slow, typical, fast); clock insertion 2.638 to 2.630 ns and skew 0.542 to 0.542 ns at the slow corner (own check); `scan_en` insertion 2.014 to 2.382 ns (target 2.5 ns), since the new registers' scan enables hang on buffers that each take one load of a full tree net; power 22.878 to 23.100 mW (clock network 7.238 to 7.318 mW, target 24.4 mW); IR drop 0.854 mV in both; cell area 826,789 to 829,912 um2; wire 2,683,543 to 2,717,719 um; DRC and LVS clean. The worst setup path of the ECO layout runs through the new logic, along the carry of `SATURATION_COUNT` (`saturation_count[1]` to `saturation_count[12]`, +0.145 ns at the slow corner); the worst hold path through it has +0.195 ns at the fast corner (`target_count` to `response_error`), read with `REPORT_THROUGH='eco_saturation_*'` in `scripts/report_margin.tcl`. The accumulator loop keeps +2.255 ns. Chain 3 holds 853 flip-flops (831 to 834 in the others), since 19 of the new registers joined it.
+- `make views` built the views of release-7's ECO layout (`VIEWS_VARIANT=saturation`, the default), and all 33 read-back comparisons pass. The LEF is byte for byte release 1.2's (run release-5). The Liberty models keep release 1.2's pins and arcs; over all their table values the change is 2.4 ps at the median at the slow corner and 0.7 ps at the fast corner, and at most 0.086 ns, in the clock-to-output of `bist_fail[2]` at the slow corner. The earliest clock-to-output of `s_axi_rdata[0]` at the fast corner is 1.3432 ns (1.3407 ns in release 1.2).
+- `runs/release_1_3_eco.png` shows the ECO's cells on release-7's layout: 269 cells added (black, the 4 diodes among them; sign-off counts 265), 90 removed (blue), over the cells of the start (grey). It is written by `eco/picture.py` from two `eco/dump.tcl` listings and drawn by `flow/images_units.py`. `runs/final_layout.png` is release-7's routed ECO layout.
+- `signoff/vdll_saturation.toml` signs off the ECO layout with the same limits, a `[frozen]` table against release 1.2's database (ports, pins, pin order, outline, placement and clock tree, with the 90 swept gates and the 24 new clock sinks excepted), and goals on the ECO's size.
 
 ## Release 1.2
 
