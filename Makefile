@@ -4,14 +4,18 @@ NUM_CORES ?= 8
 
 export TMPDIR = /tmp
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
+# the 12-channel derivative's variants take its own settings
+DESIGN_CONFIG = $(if $(filter vdll12 vdll12_%,$(FLOW_VARIANT)),flow/vdll12/config.mk,flow/config.mk)
+SIGNOFF_CONFIG = $(if $(filter vdll12 vdll12_%,$(FLOW_VARIANT)),signoff/vdll12.toml,signoff/vdll.toml)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=build/flow \
     FLOW_VARIANT=$(FLOW_VARIANT) NUM_CHANNELS=$(NUM_CHANNELS) NUM_CORES=$(NUM_CORES)
 RESULTS = build/flow/results/ihp-sg13g2/vdll/$(FLOW_VARIANT)
 REPORTS = build/flow/reports/ihp-sg13g2/vdll/$(FLOW_VARIANT)
 
 .PHONY: ci test eco-test power-estimate report-place report-cts synth floorplan place cts route finish global-place check early images images-final eco eco-saturation signoff clean
 
-ci: test eco-test check early
+ci: test eco-test check early vdll12-function vdll12-check vdll12-early
 
 test:
 	python3 -m pytest -q tests eco/tests
@@ -28,7 +32,7 @@ check: place
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 early: place
-	signoff run signoff/vdll.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb
 
 images: place
 	$(ORFS) run RUN_SCRIPT=flow/images.tcl RUN_LOG_NAME_STEM=images
@@ -56,16 +60,27 @@ eco-test:
 eco-saturation: eco
 	bash eco/stage.sh saturation $(FLOW_VARIANT)_eco 8
 
-# sign-off judges release 1.2's repaired layout and then release 1.3's, and fails if either fails
-# The ECO stage runs beside release 1.2's sign-off.
-signoff: eco check
-	mkdir -p build/eco
-	bash eco/stage.sh saturation $(FLOW_VARIANT)_eco 8 > build/eco/saturation_stage.log 2>&1 & stage=$$!; \
-	bash scripts/signoff.sh $(RESULTS)_eco $(FLOW_VARIANT)_eco; frozen=$$?; \
-	wait $$stage; eco=$$?; tail -n 20 build/eco/saturation_stage.log; \
-	if [ $$eco -eq 0 ]; then bash scripts/signoff.sh $(ECO_RESULTS) saturation signoff/vdll_saturation.toml; eco=$$?; fi; \
-	echo "release 1.2 sign-off exit $$frozen, release 1.3 ECO and sign-off exit $$eco"; \
-	[ $$frozen -eq 0 ] && [ $$eco -eq 0 ]
+# sign-off judges release 1.2's repaired layout, release 1.3's and the 12-channel derivative's, and fails if
+# any of them fails
+# The derivative's flow runs beside the base's on a thread count of its own, and the saturation ECO stage
+# beside release 1.2's sign-off. Each flow repeats exactly only at its own thread count.
+DERIVATIVE_CORES = 6
+RESULTS12 = build/flow/results/ihp-sg13g2/vdll/vdll12
+
+signoff:
+	mkdir -p build/eco build/signoff
+	$(MAKE) --no-print-directory vdll12-eco vdll12-check NUM_CORES=$(DERIVATIVE_CORES) > build/signoff/vdll12_flow.log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory eco check; base=$$?; frozen=$$base; eco=$$base; \
+	if [ $$base -eq 0 ]; then \
+	  bash eco/stage.sh saturation $(FLOW_VARIANT)_eco 8 > build/eco/saturation_stage.log 2>&1 & stage=$$!; \
+	  bash scripts/signoff.sh $(RESULTS)_eco $(FLOW_VARIANT)_eco; frozen=$$?; \
+	  wait $$stage; eco=$$?; tail -n 20 build/eco/saturation_stage.log; \
+	  if [ $$eco -eq 0 ]; then bash scripts/signoff.sh $(ECO_RESULTS) saturation signoff/vdll_saturation.toml; eco=$$?; fi; \
+	fi; \
+	wait $$derivative; twelve=$$?; tail -n 20 build/signoff/vdll12_flow.log; \
+	if [ $$twelve -eq 0 ]; then bash scripts/signoff.sh $(RESULTS12)_eco vdll12_eco signoff/vdll12.toml; twelve=$$?; fi; \
+	echo "release 1.2 flow and sign-off exit $$frozen, release 1.3 ECO and sign-off exit $$eco, vdll12 flow and sign-off exit $$twelve"; \
+	[ $$frozen -eq 0 ] && [ $$eco -eq 0 ] && [ $$twelve -eq 0 ]
 
 # the flow's power estimate on the workload's activity, by group and unit, at the tree stage or later
 # (POWER_STAGE names the database: 4_cts, 5_1_grt, 6_final)
@@ -79,6 +94,19 @@ power-estimate:
 clean:
 	$(ORFS) clean_all
 
+# the 12-channel derivative: release 1.3's sources at NUM_CHANNELS = 12 in its own outline
+# make vdll12-TARGET makes the patched sources and then TARGET in the variant vdll12, for example
+# vdll12-place, vdll12-check, vdll12-early or vdll12-eco.
+.PHONY: vdll12-source vdll12-function
+vdll12-source:
+	bash eco/apply.sh vdll12
+
+vdll12-function: vdll12-source
+	signoff run signoff/vdll12.toml --only lock,design,bench --out build/signoff/vdll12_function
+
+vdll12-%: vdll12-source
+	$(MAKE) --no-print-directory $* FLOW_VARIANT=vdll12
+
 orfs-%:
 	$(ORFS) $*
 
@@ -89,9 +117,11 @@ report-cts: cts
 	REPORT_CORNER=slow $(ORFS) run RUN_SCRIPT=flow/report_cts.tcl RUN_LOG_NAME_STEM=report_cts_slow
 	REPORT_CORNER=fast $(ORFS) run RUN_SCRIPT=flow/report_cts.tcl RUN_LOG_NAME_STEM=report_cts_fast
 
-# hand-off views of the final database (build/views); the variant must be finished
+# hand-off views of the final databases: release 1.3 in build/views, the 12-channel derivative in
+# build/views_vdll12; both variants must be finished
 VIEWS_VARIANT ?= saturation
 
 .PHONY: views
 views:
-	bash scripts/views.sh $(VIEWS_VARIANT)
+	bash scripts/views.sh $(VIEWS_VARIANT) build/views
+	bash scripts/views.sh vdll12_eco build/views_vdll12

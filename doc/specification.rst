@@ -530,3 +530,171 @@ Known risks
      - a trunk to the core centre, then a balanced tree with gates low in it
    * - sample and tick fan-out from the east edge
      - a registered tree of equal depth to every channel
+
+12-channel derivative
+---------------------
+
+``vdll12`` is the block at ``NUM_CHANNELS`` = 12, with release 1.3's function, ports, SRAMs, clocks, modes and scan ports, in an outline of its own. Its sources are release 1.3's, with the patches in ``eco/vdll12`` applied after the saturation patches: the top's channel count, and a correction of the collisions test's vector generator, which wrote one gain word twice with a free response from its seventeenth tick on, so that the model could not know the word's value (the run passed at 8 and 9 channels only by the handshake timing drawn for the first write). No other RTL changes. ``make vdll12-TARGET`` builds the flow variant ``vdll12``, and ``signoff/vdll12.toml`` signs it off at every target of this specification. Release 1.2's layout and release 1.3's ECO are unchanged.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis at 12 channels of the derivative's sources (run d12-synth) gave the following units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - logic cells
+   * - channel bank (12 channels of 2,006 to 2,035 each, trees, shadows, dump)
+     - 27,944
+   * - engine
+     - 14,692
+   * - register file
+     - 995
+   * - update control
+     - 741
+   * - memory BIST
+     - 419
+   * - SRAM wrappers
+     - 304
+   * - AXI slave
+     - 190
+   * - reset control and clock divider
+     - 25
+   * - total
+     - 45,322
+
+The plan's first synthesis gave 47,465 logic cells at 12 channels from the RTL of its time (Size). The derivative holds 8,926 scan flip-flops and 249 clock gates, against 6,658 and 180 at 8 channels.
+
+The outline follows the rule of the Floorplan section. The synthesized cells take 918,535 um2 after scan replacement, so the core area is (918,535 + 334,827) / 0.54 = 2,321,041 um2 and its height 1,287.6 um. The height is rounded up to whole pairs of rows, 342 rows, so that the top row is flipped as in the base, and the width is 1.4 times the height in whole sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 1,810.08 x 1,292.76 um, from (10.08, 11.34) um, 342 rows of 3.78 um
+   * - die
+     - 1,830.24 x 1,315.44 um, 2,407,571 um2
+   * - core aspect
+     - 1.400
+   * - starting utilization
+     - 53.6%
+
+The outline is fixed in ``flow/vdll12/setup.tcl``. The floorplan check holds the die area between 2,383,000 and 2,432,000 um2 and the core aspect between 1.39 and 1.41.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is the base's, with the same scripts. The SRAM rows stay flush with the north and south edges, and the engine region is sized from its own cells between the SRAM bands, so the taller core makes it narrower (430.56 um against 484.80 um) and leaves the channel rows 1,359 um wide (1,146 um in the base). ``u_corr_ram`` stands at the engine's boundary below ``u_sat_ram``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - place (um)
+   * - ``u_sat_ram``, R0
+     - (10.08, 1,185.32) to (794.56, 1,304.10)
+   * - ``u_gain0_ram``, R0
+     - (1,403.52, 1,185.32) to (1,820.16, 1,304.10)
+   * - ``u_filt_ram``, MX
+     - (10.08, 11.34) to (794.56, 130.12)
+   * - ``u_gain1_ram``, MX
+     - (1,099.20, 11.34) to (1,515.84, 130.12)
+   * - ``u_corr_ram``, R0
+     - (232.32, 1,009.26) to (648.96, 1,128.04)
+   * - engine region
+     - x from 10.08 to 440.64, between the SRAM bands
+   * - channel rows
+     - x from 460.80 to 1,820.16, channels 0 to 5 north of the spine (y 671.13 to 1,154.42), 6 to 11 south of it (y 161.02 to 644.31)
+
+The pins take the same windows. The north window between ``u_sat_ram`` and ``u_gain0_ram`` is 589 um for the 117 bus pins (5.0 um each, 3.7 um in the base), the south window 285 um for the 25 test pins, and the east edge carries the 6 front-end pins at the spine.
+
+The regions stay guides. The base's placement shows that the global placer places each channel by its own connections and not by its guide: channels 2, 5 and 7 moved into the north-west around ``u_corr_ram``, which their dump buses reach, and the first placement of the derivative puts channels 3, 5 and 7 there. A fence is not an option with this placer. The first placement of the base stopped with GPL-0301, because the placer charged every fixed macro and keep-out against each fence, and on the derivative a fence set on the same regions was not used at all (the placer initialized the top-level region alone). The floorplan check holds each guide's density, and the pins and the spine are placed from the guides.
+
+Tick load
+~~~~~~~~~
+
+The load reaches 12 x 64 rate-word bits in one cycle. As in the base, the register ``centre_load`` in the spine drives one ``local_load`` register in each channel, which enables that channel's word gate, so the load net has 12 loads across the 1,359 um of the channel rows and the 768 flip-flops take the word on their own gated clocks. The farthest channel is about 1,000 um from the spine's centre, which a repeated net covers in about 1 ns of the 7.27 ns cycle.
+
+Clock plan
+~~~~~~~~~~
+
+The trunk runs from the port at the south-west corner to the tree's root near the core centre, about 1,500 um against 1,330 um in the base, and the tree below it grows by a level for 8,936 sinks and 249 gates. The budget below takes each stage of release 1.2's latest sink (an ``u_sat_ram`` read register, run release-7, slow corner with sign-off's extraction) and scales it to the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.2 (ns)
+     - derivative (ns)
+   * - port buffer and trunk to the root
+     - 0.22
+     - 0.27
+   * - tree above the gates
+     - 0.91, 6 levels
+     - 1.06, 7 levels
+   * - clock gate
+     - 0.17
+     - 0.17
+   * - branch below the gate
+     - 0.69, 4 levels
+     - 0.69, 4 levels
+   * - latency without delay chains
+     - 1.99
+     - 2.19
+   * - delay chains left on the latest path
+     - 0.61
+     - at most 0.45
+   * - insertion delay
+     - 2.60 (2.638 by the clock check)
+     - at most 2.64
+
+The delay chains are the tree builder's balance between branches. The latency trim removes chain buffers from the latest sinks' paths as long as the earliest sink below each one stays inside the skew window, so the chains left depend on the tree and not on the die. Two settings differ from the base. The trim runs for up to 1,000 rounds instead of 80, because each round takes one sink off the top and the base's 80 rounds stopped with the bulk of the derivative's tree 0.35 ns above the target (trial d1, 3.203 ns on the placement estimate). The tree builder's repeater on the trunk is removed, because the builder repeats the trunk by its placement estimate, which ignores the trunk's double width: the base drives 1,330 um of trunk from the port buffer alone with 0.052 ns of wire delay after extraction, and the repeater adds about 0.13 ns of its own.
+
+Power
+~~~~~
+
+The budget scales release 1.2's sign-off breakdown (run release-5, 22.88 mW) unit by unit. The channels, the bank's shared logic and the SRAMs that hold one entry per channel scale with the channel count. The engine and ``u_filt_ram`` scale with the update length, since their gated logic runs during the update, 4,473 cycles of the workload's 8,000-cycle tick spacing against 3,089. The clock tree above the gates scales with the clock sinks, 8,936 against 6,668.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.2 (mW)
+     - derivative (mW)
+   * - channels
+     - 9.38
+     - 14.07
+   * - channel bank shared logic and NCO mapper
+     - 0.56
+     - 0.84
+   * - filter engine
+     - 3.51
+     - 5.08
+   * - SRAMs and their port logic
+     - 3.37
+     - 4.96
+   * - clocks and resets
+     - 5.00
+     - 6.66
+   * - update control, bus slave and register file, BIST, ports
+     - 1.05
+     - 1.05
+   * - total
+     - 22.88
+     - 32.66
+
+The derivative's configuration holds the power at most 34.3 mW, 5% above the budget. At 32.7 mW and 1.2 V each supply net carries 27 mA over 2.34 mm2 of core, 11.6 nA/um2 against 9.8 nA/um2 in release 1.2 (0.854 mV of static drop, run release-7). The grid keeps the base's pitch, so the drop is expected near 1.0 mV, far inside the 3% limit. One cycle draws 198 pC, so the decaps are sized at 1.65 nF.
+
+Scan
+~~~~
+
+The 8,926 flip-flops make eight chains of 1,115 to 1,119 (run d12-synth's placement), and a shift of the longest chain takes 1,119 cycles, 44.8 us at 25 MHz, against 33.4 us in the base.
+
+Update length
+~~~~~~~~~~~~~
+
+The update takes 4,473 cycles at 12 channels (Program), 1,527 cycles inside the bound of 6,000, and the bench measures the same count on the derivative's RTL.

@@ -58,12 +58,12 @@ proc earliest_sink_arrival {inst} {
     return $earliest
 }
 
-proc trim_clock_latency {target window} {
+proc trim_clock_latency {target window {rounds 80}} {
     set block [ord::get_db_block]
     set pins [all_registers -edge_triggered -clock_pins]
     set removed 0
     set stuck {}
-    for {set round 0} {$round < 80} {incr round} {
+    for {set round 0} {$round < $rounds} {incr round} {
         set latest ""
         set latest_arrival 0.0
         foreach pin $pins {

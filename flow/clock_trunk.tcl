@@ -24,6 +24,32 @@ proc buffer_clock_port {} {
     [$buffer findITerm X] connect $trunk
 }
 
+# trunk repeaters
+# The tree builder repeats a long trunk by its placement estimate, which knows nothing of the trunk rule. On
+# the wide Metal4 and Metal5 trunk of the extracted layout the port buffer drives the whole length, so the
+# repeaters between the port buffer and the tree's first level only add their own delay.
+proc remove_trunk_repeaters {} {
+    set block [ord::get_db_block]
+    set port_buffer [$block findInst clkbuf_port]
+    set removed {}
+    while {1} {
+        set net [[$port_buffer findITerm X] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1 || ![string match wire* [[lindex $loads 0] getName]]} {
+            break
+        }
+        set repeater [lindex $loads 0]
+        lappend removed [$repeater getName]
+        remove_buffers [$repeater getName]
+    }
+    puts "trunk repeaters removed: [llength $removed] ([join $removed {, }])"
+}
+
 # trunk rule
 # The trunk and the ungated tree's upper levels (nets that feed only clock buffers and gates) get twice
 # the width and spacing, to cut their resistance and coupling. The tree builder's own rules on the gated branches' roots

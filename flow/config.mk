@@ -33,6 +33,8 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7270
 
 # floorplan
+# the floorplan check holds the die area within 1% of the specification's outline
+export DIE_AREA_WINDOW = 1989000 2029000
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/floorplan_check.tcl

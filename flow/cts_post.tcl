@@ -9,15 +9,18 @@ place_divider_gate
 attach_macro_clocks
 split_clock_fanout
 buffer_clock_port
+if {!$::trunk_repeaters} {
+    remove_trunk_repeaters
+}
 estimate_parasitics -placement
 size_clock_leaves sg13g2_buf_4 0.045
 
-# insertion target and skew window at the slow corner, in ns
+# latency trim and balance
 estimate_parasitics -placement
-trim_clock_latency 2.65 0.6
-delay_register_tree 2
+trim_clock_latency $::clock_latency_target $::clock_skew_window $::clock_trim_rounds
+delay_register_tree $::register_tree_stages
 estimate_parasitics -placement
-trim_ctrl_latency 0.9
+trim_ctrl_latency $::ctrl_latency_share
 apply_trunk_rule
 
 # constraints on the built tree

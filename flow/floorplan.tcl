@@ -25,10 +25,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # core and die
-# the outline is frozen with the RTL: the specification derives it from the synthesized cells at a starting
-# utilization of 54% and 1.4:1, and later repair cells must not move it
-set ::env(CORE_AREA) {10.08 11.34 1661.28 1190.70}
-set ::env(DIE_AREA) {0 0 1671.36 1202.04}
+set ::env(CORE_AREA) $::core_area
+set ::env(DIE_AREA) $::die_area
 lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
 puts [format "core %.2f x %.2f um, %.1f%% of it for %.0f um2 of cells and %.0f um2 of SRAMs" \
     [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \

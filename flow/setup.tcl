@@ -1,3 +1,9 @@
+# outline, fixed with the RTL
+# The specification derives it from the synthesized cells at a starting utilization of 54% and 1.4:1, and
+# later repair cells must not move it.
+set ::core_area {10.08 11.34 1661.28 1190.70}
+set ::die_area {0 0 1671.36 1202.04}
+
 # SRAM plan
 set ::sram_plan {
     u_sat_ram   R0 north-west
@@ -20,6 +26,26 @@ set ::island_channel_routing [expr {6 * 3.78}]
 
 # local density of the guided units at the start of placement
 set ::region_density 0.55
+
+# clock tree, in ns at the slow corner on the placement estimate
+# the latency trim's target and skew window, the buffer stages ahead of the register tree's root, and the
+# clk_ctrl chain's share of the latest clk_core arrival
+set ::clock_latency_target 2.65
+set ::clock_skew_window 0.6
+set ::register_tree_stages 2
+set ::ctrl_latency_share 0.9
+set ::clock_trim_rounds 80
+set ::trunk_repeaters 1
+
+# decoupling capacitance, in pF
+# One clock cycle draws about P / (f V) = 179 pC at 29.5 mW, 137.5 MHz and 1.2 V. To hold the droop from
+# that charge under 10% of the supply with no help from the idle logic, the block carries 1.49 nF.
+set ::decap_target_pf 1490
+
+# a derivative's own plan replaces the settings above
+if {[info exists ::env(BLOCK_SETUP)] && $::env(BLOCK_SETUP) ne ""} {
+    source $::env(BLOCK_SETUP)
+}
 
 proc microns {dbu} {
     return [ord::dbu_to_microns $dbu]

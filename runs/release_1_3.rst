@@ -42,9 +42,9 @@ The trials ran the stage on a copy of run release-5's repaired database, at seve
 
 Each trial decided one change to the stage. e1 showed that the router can leave a wide-wire net open where it reworks part of it, as in release 1.2's repair. Laying every such net out again (e2) closed it but rerouted 231 of them, so the stage now checks every wide-wire net after each routing round and lays out again only those that came out open (46 on e5). e2's equivalence check named the registers that decode the new address register as well, since it compares next-state functions with every register output free, so ``eco/saturation/registers.txt`` lists them. Its setup miss came from the repair judging the new cells at their placement targets before they were legal: the counter's 13-level carry chain then spread over five rows. The repair now runs once every new cell is legal. e3 showed that the flow's filler placement cannot run on a filled layout. e4 showed that the register that a clock gate gates also carries the gate's enable in the equivalence check.
 
-e6 answers the goal on rerouted nets, which release-6b missed with 1,914. A comparison of the DEF files that sign-off's frozen check wrote for release-6b (start and final, read with a script outside the flow) gave 609 new nets, 307 removed, 583 nets with changed pins and 515 rerouted with unchanged pins, so the cone copy itself caused most of the count. It copied 560 gates, since synthesis of the patched RTL builds much of the unchanged read multiplexer from other gates than release 1.2's netlist, and a match by structure finds only nets built alike. The cone copy now simulates both netlists over the same 8,192 input patterns at register outputs, macro outputs and ports and takes a net from the layout where its values equal those of a net of the old netlist, once Yosys's SAT solver has proved the pair equal (``eco/prove_matches.py``). The patterns are biased as well as uniform, since with 4,096 uniform patterns alone 1,545 pairs of nets in the divider's carry logic, which are 1 in 62 of them, look equal and are not. On release-6's database 63 nets were taken by function and all 63 were proved; the copy fell to 229 gates and 90 swept, with 265 cells added. The test ``eco/tests/test_prove_matches.py`` shows the proof refusing a pair that differs.
+e6 answers the goal on rerouted nets, which release-6b missed with 1,914. A comparison of the DEF files that sign-off's frozen check wrote for release-6b (start and final, read by hand with a script that was not kept) gave 609 new nets, 307 removed, 583 nets with changed pins and 515 rerouted with unchanged pins, so the cone copy itself caused most of the count. It copied 560 gates, since synthesis of the patched RTL builds much of the unchanged read multiplexer from other gates than release 1.2's netlist, and a match by structure finds only nets built alike. The cone copy now simulates both netlists over the same 8,192 input patterns at register outputs, macro outputs and ports and takes a net from the layout where its values equal those of a net of the old netlist, once Yosys's SAT solver has proved the pair equal (``eco/prove_matches.py``). The patterns are biased as well as uniform, since with 4,096 uniform patterns alone 1,545 pairs of nets in the divider's carry logic, which are 1 in 62 of them, look equal and are not. On release-6's database 63 nets were taken by function and all 63 were proved; the copy fell to 229 gates and 90 swept, with 265 cells added. The test ``eco/tests/test_prove_matches.py`` shows the proof refusing a pair that differs.
 
-Of e6's rerouted nets, the same DEF comparison counts 168 wide-wire nets whose only change is the TAPER mark on vias at their pins, which the detailed routing drops, and 46 wide-wire nets that the first routing round left open and the second laid out again, as many as on e5 and release-6b. Neither was changed for the release.
+``eco/compare_routes.py`` compares the final DEF of the start and of the ECO layout net by net. On run release-7's layouts (equal to e6's) it counts 46,936 nets unchanged, 265 new, 90 removed, 262 with changed pins, 202 rerouted with the same pins, 29 wide-wire nets rerouted and 168 wide-wire nets whose only change is the TAPER mark on vias at their pins, which the detailed routing drops. The stage's own log gives the 46 wide-wire nets that the first routing round left open and the second laid out again, as many as on e5 and release-6b. Neither was changed for the release.
 
 ECO stage of the release run
 ----------------------------

@@ -120,9 +120,15 @@ result core_shape [expr {abs($ratio - 1.4) <= 0.014}] [format "%.1f x %.1f um, %
     $core_width $core_height $ratio]
 set die [$block getDieArea]
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
-result outline [expr {$die_area >= 1989000 && $die_area <= 2029000 && $ratio >= 1.39 && $ratio <= 1.41}] \
-    [format "die %.2f x %.2f um, %.0f um2 (1,989,000 to 2,029,000), core %.3f:1 (1.39 to 1.41)" \
-    [um [$die dx]] [um [$die dy]] $die_area $ratio]
+# the die-area window of the specification's outline, from the flow settings
+if {![info exists ::env(DIE_AREA_WINDOW)] || [llength $::env(DIE_AREA_WINDOW)] != 2} {
+    result outline 0 "no DIE_AREA_WINDOW in the flow settings"
+    exit 1
+}
+lassign $::env(DIE_AREA_WINDOW) die_min die_max
+result outline [expr {$die_area >= $die_min && $die_area <= $die_max && $ratio >= 1.39 && $ratio <= 1.41}] \
+    [format "die %.2f x %.2f um, %.0f um2 (%.0f to %.0f), core %.3f:1 (1.39 to 1.41)" \
+    [um [$die dx]] [um [$die dy]] $die_area $die_min $die_max $ratio]
 set utilization [utilization $block]
 result utilization [expr {$utilization >= 53.0 && $utilization <= 60.0}] [format \
     "%.1f%% of the core holds cells and SRAMs (from 54%% at the floorplan, at most 60%% once placed)" $utilization]

@@ -1,6 +1,6 @@
-# writes signoff/vdll.power.toml: the IR-drop feed points where the chip's TopMetal2 straps cross the block's
-# TopMetal1 stripes, as the integration notes assume them (horizontal, every 150 um for each net, VDD and VSS
-# half a pitch apart)
+# writes a configuration's feed points (signoff/vdll.power.toml, signoff/vdll12.power.toml): the IR-drop feed
+# points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes, as the integration notes assume
+# them (horizontal, every 150 um for each net, VDD and VSS half a pitch apart)
 # openroad -no_init -exit scripts/power_sources.tcl, with POWER_ODB and POWER_TOML set
 read_db $::env(POWER_ODB)
 set block [ord::get_db_block]

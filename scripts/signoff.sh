@@ -36,12 +36,13 @@ record() {
 }
 
 # feed points
-# signoff/vdll.power.toml is generated from the floorplan, so it must match the layout being signed off
-POWER_ODB=$results/6_final.odb POWER_TOML=$own/vdll.power.toml \
+# the configuration's feed points are generated from the floorplan, so they must match the layout being signed off
+power=$(python3 -c 'import sys, tomllib; print(" ".join(p for p in tomllib.load(open(sys.argv[1], "rb"))["include"] if p.endswith(".power.toml")))' "$config")
+POWER_ODB=$results/6_final.odb POWER_TOML=$own/feed_points.toml \
   openroad -no_init -exit scripts/power_sources.tcl > "$own/power_sources.log" 2>&1
 code=$?
-if [ "$code" -eq 0 ] && ! diff -q "$own/vdll.power.toml" signoff/vdll.power.toml > /dev/null; then
-  echo "signoff/vdll.power.toml differs from the layout's feed points; see $own/vdll.power.toml"
+if [ "$code" -eq 0 ] && { [ -z "$power" ] || [ ! -f "$power" ] || ! diff -q "$own/feed_points.toml" "$power" > /dev/null; }; then
+  echo "the feed points of $config (${power:-none}) differ from the layout's; see $own/feed_points.toml"
   code=1
 fi
 record "feed points" "$code"

@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
-# usage: scripts/views.sh VARIANT
-# Hand-off views of a finished flow variant in build/views, each read back and compared with the block's
-# own database and timing. Exits non-zero when a view cannot be built or a comparison fails.
+# usage: scripts/views.sh VARIANT [FOLDER]
+# Hand-off views of a finished flow variant in FOLDER (build/views unless given), each read back and
+# compared with the block's own database and timing. Exits non-zero when a view cannot be built or a
+# comparison fails.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
-variant=${1:?usage: scripts/views.sh VARIANT}
+variant=${1:?usage: scripts/views.sh VARIANT [FOLDER]}
 results=build/flow/results/ihp-sg13g2/vdll/$variant
-views=build/views
+views=${2:-build/views}
 work=$views/work
 threads=2
 export VIEWS_DIR=$views
@@ -94,7 +95,7 @@ status=0
   echo
   echo "database   $results/6_final.odb, 6_final.gds"
   echo "commit     $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . 2>/dev/null || echo ', with uncommitted changes')"
-  echo "command    make views VIEWS_VARIANT=$variant"
+  echo "command    scripts/views.sh $variant $views (make views)"
   echo "tools      openroad $(openroad -version 2>&1 | head -1 | xargs), OpenSTA $(sta -version 2>&1 | head -1),"
   echo "           klayout $("$python" -c 'import klayout; print(klayout.__version__)'), $(head -1 "$work/parasitics.log" | cut -d: -f1)"
   echo "extraction signoff run signoff/vdll.toml --only parasitics (the sign-off extraction)"

@@ -1,0 +1,10 @@
+include flow/config.mk
+
+# sources
+# release 1.3's sources at 12 channels, from the patched copy that eco/apply.sh vdll12 makes
+DERIVATIVE_DESIGN = build/eco/vdll12/source/design.json
+export VERILOG_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DERIVATIVE_DESIGN))
+
+# plan
+export BLOCK_SETUP = flow/vdll12/setup.tcl
+export DIE_AREA_WINDOW = 2383000 2432000

@@ -60,7 +60,7 @@ Weaknesses seen and left:
 - Release 1.3: the Liberty values of the ECO layout moved by up to 0.086 ns against release 1.2's, in the clock-to-output of `bist_fail[2]` at the slow corner; the cause was not traced. (The views of release-6's layout, from the first cone copy, had moved `scan_out[0]` by 0.363 ns.)
 - Release 1.3: the cone copy takes a net from the layout by function only where simulation finds a candidate and SAT proves it, so a net of the same function that simulation misses is copied again (no such net is known). The ECO's worst setup path is the new counter's carry (+0.145 ns at the slow corner), 0.085 ns less than release 1.2's worst.
 - Release 1.3: the frozen exceptions name the 90 swept gates as well as the 24 new clock sinks, since sign-off counts a swept gate as a removed cell of the start; it does not count removed fill or decaps.
-- Release 1.3: a comparison of the start and final DEF files that sign-off's frozen check wrote for trial e6 (a script outside the flow; e6's database equals release-7's byte for byte) finds 399 nets rerouted with unchanged pins. 168 of them are wide-wire nets whose only change is the TAPER mark on vias at their pins, which detailed routing drops, and 46 wide-wire nets were left open by the first routing round and laid out again in the second. Neither was changed, since the goal on rerouted nets is met.
+- Release 1.3: ``eco/compare_routes.py`` on run release-7's start and final DEF files finds 399 nets rerouted with unchanged pins. 168 of them are wide-wire nets whose only change is the TAPER mark on vias at their pins, which detailed routing drops. The stage's log gives 46 wide-wire nets left open by the first routing round and laid out again in the second. Neither was changed, since the goal on rerouted nets is met.
 
 - The floorplan regions are placement guides, not fences (GPL-0301 with fences).
 - The flow's own grid analysis, which orders the decap placement, reads the layer resistances from the platform's RC setup (Metal1 1.367 ohm/sq instead of the kit's 0.135), so the decaps fill the free sites in a slightly wrong order. The sign-off IR drop is not affected.
