@@ -86,8 +86,9 @@ signoff:
 # (POWER_STAGE names the database: 4_cts, 5_1_grt, 6_final)
 POWER_STAGE ?= 4_cts
 POWER_OUT = build/power/$(FLOW_VARIANT)_$(POWER_STAGE)
+PATCHED_SOURCES = $(if $(filter vdll12 vdll12_%,$(FLOW_VARIANT)),build/eco/vdll12/source,$(if $(filter saturation,$(FLOW_VARIANT)),build/eco/saturation/source,))
 power-estimate:
-	bash scripts/power_estimate.sh $(RESULTS)/$(POWER_STAGE).odb $(POWER_OUT)
+	POWER_SOURCES=$(PATCHED_SOURCES) bash scripts/power_estimate.sh $(RESULTS)/$(POWER_STAGE).odb $(POWER_OUT)
 	STRUCTURE_ODB=$(RESULTS)/$(POWER_STAGE).odb STRUCTURE_OUT=$(POWER_OUT)/structure openroad -no_init -no_splash -exit scripts/clock_structure.tcl
 	python3 scripts/power_breakdown.py $(POWER_OUT)/instances.tsv $(POWER_OUT)/structure $(POWER_OUT)/workload.saif --out $(POWER_OUT)/breakdown.txt
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, the power review of release 1.1 found R23, and the review of the saturation status change request of release 1.3, started before its RTL, found R24 to R33. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, the power review of release 1.1 found R23, the review of the saturation status change request of release 1.3, started before its RTL, found R24 to R33, and the review of the 12-channel derivative's plan, before its first routing, found R34 to R40. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,38 @@ The plan was reviewed against the requirements before any design work, by workin
      - low
      - Only write-backs count, and the interface says so beside the definition.
      - bench run ``configuration`` (a replica 1,000 m off, limited by window 2, adds no count)
+   * - R34
+     - The derivative's insertion budget closed by 0.06 ns, less than one chained delay buffer (0.09 to 0.15 ns), and rested on release 1.2's latest sink. On trial d3 the trim stopped with 957 sinks above its target and the clock check read 2.969 ns on the placement estimate. The latest sinks' chain buffers all had input nets shared with other branches, which the trim never removes, so 1,863 of the 2,000 latest sinks had no removable buffer at any round count. The plan named no step for a budget that does not close.
+     - high
+     - The budget is rebuilt from the derivative's own latest paths after extraction. The trim may remove a chained buffer with a shared input net where its driver keeps at most 8 loads and every sink below it stays in the window. A target missed after three attempts stands in ``signoff/pending`` with its figure.
+     - trials d1 to d5 in the derivative's run record; the clock check at both corners on the derivative's final layout
+   * - R35
+     - The trunk repeater was removed on figures of the base's 1,330 um trunk, while on the derivative's placement estimate the trunk without it was slower (2.969 against 2.873 ns at the latest sink).
+     - medium
+     - Both trunk forms are compared after extraction of a routed derivative before one is kept.
+     - the derivative's run record
+   * - R36
+     - The tick load was described as a 12-load net across the channel rows with its farthest channel 1,000 um away. On trial d3 the 12 ``local_load`` registers lie within 322 um of ``centre_load`` and the long nets are those from each to its word gate (up to 415 um).
+     - low
+     - The load is described as placed, with its slack at the tree step.
+     - sign-off timing of the derivative at both corners
+   * - R37
+     - The plan named a power bound of 34.3 mW that no configuration held, and its clocks-and-resets figure (6.66 mW) did not follow its own rule (5.00 x 8,936 / 6,668 = 6.70 mW).
+     - low
+     - ``signoff/vdll12.toml`` holds the power at most 34.3 mW, and the budget reads 6.70 and 32.70 mW.
+     - sign-off's goals check on the derivative
+   * - R38
+     - The derivative's die-area window stood only in its flow settings, while its locked limits hold the aspect alone.
+     - low
+     - The specification gives the derived outline and window. Until the window joins the locked limits, the floorplan check holds it.
+     - the floorplan check of the derivative in CI
+   * - R39
+     - The plan did not say how the derivative's accumulator loop slack (exit criterion 2) is measured or where it is recorded.
+     - low
+     - ``scripts/report_margin.tcl`` on the derivative's final layout, each corner in a session of its own, recorded in the README.
+     - ``scripts/report_margin.tcl`` on the derivative's release run
+   * - R40
+     - The unit table summed to 45,310 against its total of 45,322 (the top level's 12 cells were left out), the plan's first count at 12 channels was cited as 47,465 against 47,460 in Size, the bench's longest update is 4,474 cycles and not 4,473, and channel 11 also moved into the north-west.
+     - low
+     - The figures are corrected.
+     - none (text)

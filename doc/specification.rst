@@ -562,10 +562,12 @@ The first synthesis at 12 channels of the derivative's sources (run d12-synth) g
      - 190
    * - reset control and clock divider
      - 25
+   * - top level (load pipeline, saturation relay)
+     - 12
    * - total
      - 45,322
 
-The plan's first synthesis gave 47,465 logic cells at 12 channels from the RTL of its time (Size). The derivative holds 8,926 scan flip-flops and 249 clock gates, against 6,658 and 180 at 8 channels.
+The plan's first synthesis gave 47,460 logic cells at 12 channels from the RTL of its time (Size). The derivative holds 8,926 scan flip-flops and 249 clock gates, against 6,658 and 180 at 8 channels.
 
 The outline follows the rule of the Floorplan section. The synthesized cells take 918,535 um2 after scan replacement, so the core area is (918,535 + 334,827) / 0.54 = 2,321,041 um2 and its height 1,287.6 um. The height is rounded up to whole pairs of rows, 342 rows, so that the top row is flipped as in the base, and the width is 1.4 times the height in whole sites.
 
@@ -612,47 +614,53 @@ The arrangement is the base's, with the same scripts. The SRAM rows stay flush w
 
 The pins take the same windows. The north window between ``u_sat_ram`` and ``u_gain0_ram`` is 589 um for the 117 bus pins (5.0 um each, 3.7 um in the base), the south window 285 um for the 25 test pins, and the east edge carries the 6 front-end pins at the spine.
 
-The regions stay guides. The base's placement shows that the global placer places each channel by its own connections and not by its guide: channels 2, 5 and 7 moved into the north-west around ``u_corr_ram``, which their dump buses reach, and the first placement of the derivative puts channels 3, 5 and 7 there. A fence is not an option with this placer. The first placement of the base stopped with GPL-0301, because the placer charged every fixed macro and keep-out against each fence, and on the derivative a fence set on the same regions was not used at all (the placer initialized the top-level region alone). The floorplan check holds each guide's density, and the pins and the spine are placed from the guides.
+The regions stay guides. The base's placement shows that the global placer places each channel by its own connections and not by its guide: channels 2, 5 and 7 moved into the north-west around ``u_corr_ram``, which their dump buses reach, and the first placement of the derivative puts parts of channels 3, 5, 7 and 11 there. A fence is not an option with this placer. The first placement of the base stopped with GPL-0301, because the placer charged every fixed macro and keep-out against each fence, and on the derivative a fence set on the same regions was not used at all (the placer initialized the top-level region alone). The floorplan check holds each guide's density, and the pins and the spine are placed from the guides.
 
 Tick load
 ~~~~~~~~~
 
-The load reaches 12 x 64 rate-word bits in one cycle. As in the base, the register ``centre_load`` in the spine drives one ``local_load`` register in each channel, which enables that channel's word gate, so the load net has 12 loads across the 1,359 um of the channel rows and the 768 flip-flops take the word on their own gated clocks. The farthest channel is about 1,000 um from the spine's centre, which a repeated net covers in about 1 ns of the 7.27 ns cycle.
+The load reaches 12 x 64 rate-word bits in one cycle. As in the base, the register ``centre_load`` drives one ``local_load`` register in each channel, which enables that channel's word gate, and the 768 flip-flops take the pending words on their gated clocks. The pending words are static by then, so only the enable path is timed against the load. The placer gathers the 12 ``local_load`` registers beside ``centre_load``, so the load net spans at most 322 um and the long nets are those from each ``local_load`` to its word gate, up to 415 um (trial d3). At the tree step of trial d3 these paths keep at least 5.3 ns of setup slack at the slow corner and 0.24 ns of hold slack at the fast one, and the 64 word flip-flops of each channel lie within 0.063 ns of each other on the clock.
 
 Clock plan
 ~~~~~~~~~~
 
-The trunk runs from the port at the south-west corner to the tree's root near the core centre, about 1,500 um against 1,330 um in the base, and the tree below it grows by a level for 8,936 sinks and 249 gates. The budget below takes each stage of release 1.2's latest sink (an ``u_sat_ram`` read register, run release-7, slow corner with sign-off's extraction) and scales it to the derivative.
+The trunk runs from the port at the south-west corner to the tree's root near the core centre, about 1,500 um against 1,330 um in the base, and the tree below it was planned with a level more for 8,936 sinks and 249 gates. The plan took each stage of release 1.2's latest sink (an ``u_sat_ram`` read register, run release-7, slow corner with sign-off's extraction) and scaled it to the derivative. The last column gives the derivative's latest sink on the extraction of trial d3 before the post-route repair (``g_channel[5].pending_code_word[14]``, below the channel's code word gate).
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - release 1.2 (ns)
-     - derivative (ns)
+     - derivative, planned (ns)
+     - derivative, trial d3 (ns)
    * - port buffer and trunk to the root
      - 0.22
      - 0.27
+     - 0.24
    * - tree above the gates
      - 0.91, 6 levels
      - 1.06, 7 levels
-   * - clock gate
-     - 0.17
-     - 0.17
-   * - branch below the gate
-     - 0.69, 4 levels
-     - 0.69, 4 levels
-   * - latency without delay chains
-     - 1.99
-     - 2.19
+     - 0.88, 6 levels
    * - delay chains left on the latest path
      - 0.61
      - at most 0.45
-   * - insertion delay
-     - 2.60 (2.638 by the clock check)
+     - 0.57
+   * - clock gate
+     - 0.17
+     - 0.17
+     - 0.19
+   * - branch below the gate
+     - 0.69, 4 levels
+     - 0.69, 4 levels
+     - 0.62, 3 levels
+   * - insertion delay (clock check)
+     - 2.638
      - at most 2.64
+     - 2.533
 
-The delay chains are the tree builder's balance between branches. The latency trim removes chain buffers from the latest sinks' paths as long as the earliest sink below each one stays inside the skew window, so the chains left depend on the tree and not on the die. Two settings differ from the base. The trim runs for up to 1,000 rounds instead of 80, because each round takes one sink off the top and the base's 80 rounds stopped with the bulk of the derivative's tree 0.35 ns above the target (trial d1, 3.203 ns on the placement estimate). The tree builder's repeater on the trunk is removed, because the builder repeats the trunk by its placement estimate, which ignores the trunk's double width: the base drives 1,330 um of trunk from the port buffer alone with 0.052 ns of wire delay after extraction, and the repeater adds about 0.13 ns of its own.
+The delay chains are the tree builder's balance between branches. The latency trim removes chain buffers from the latest sinks' paths as long as the earliest sink below each one stays inside the skew window, so the chains left depend on the tree and not on the die. Two settings differ from the base. The trim runs for up to 1,000 rounds instead of 80, because a round either removes one buffer or gives up on one sink, and with 8,936 sinks the base's 80 rounds stopped with the bulk of the derivative's tree 0.35 ns above the target (trial d1, 3.203 ns on the placement estimate). The tree builder's repeater on the trunk is removed, because the builder repeats the trunk by its placement estimate, which ignores the trunk's double width. After extraction the port buffer drives the whole 1,500 um with 0.071 ns of wire delay and a slew of 0.166 ns at the root. The placement estimate reads the tree 0.4 ns late with the unrepeated trunk (2.969 ns on trial d3), so the trim target of 2.65 ns is met with margin after extraction.
+
+The post-route repair then pads the sinks that arrive more than 0.55 ns ahead of the latest, as in the base, since the skew after routing was 0.672 ns on trial d3. Where the insertion delay or the skew is still missed after three different attempts, the figure stands in ``signoff/pending`` and the release goes on.
 
 Power
 ~~~~~
@@ -679,15 +687,15 @@ The budget scales release 1.2's sign-off breakdown (run release-5, 22.88 mW) uni
      - 4.96
    * - clocks and resets
      - 5.00
-     - 6.66
+     - 6.70
    * - update control, bus slave and register file, BIST, ports
      - 1.05
      - 1.05
    * - total
      - 22.88
-     - 32.66
+     - 32.70
 
-The derivative's configuration holds the power at most 34.3 mW, 5% above the budget. At 32.7 mW and 1.2 V each supply net carries 27 mA over 2.34 mm2 of core, 11.6 nA/um2 against 9.8 nA/um2 in release 1.2 (0.854 mV of static drop, run release-7). The grid keeps the base's pitch, so the drop is expected near 1.0 mV, far inside the 3% limit. One cycle draws 198 pC, so the decaps are sized at 1.65 nF.
+``signoff/vdll12.toml`` holds the power at most 34.3 mW, 5% above the budget. The flow's estimate at the tree step of trial d3 read 29.15 mW, below the budget in every group: the tree above the gates grows with the gates and the trunk, not with the registers behind the gates. At 32.7 mW and 1.2 V each supply net carries 27 mA over 2.34 mm2 of core, 11.6 nA/um2 against 9.8 nA/um2 in release 1.2 (0.854 mV of static drop, run release-7). The grid keeps the base's pitch, so the drop is expected near 1.0 mV, far inside the 3% limit. One cycle draws 198 pC, so the decaps are sized at 1.65 nF.
 
 Scan
 ~~~~
@@ -697,4 +705,9 @@ The 8,926 flip-flops make eight chains of 1,115 to 1,119 (run d12-synth's placem
 Update length
 ~~~~~~~~~~~~~
 
-The update takes 4,473 cycles at 12 channels (Program), 1,527 cycles inside the bound of 6,000, and the bench measures the same count on the derivative's RTL.
+The update takes 4,473 cycles at 12 channels (Program), 1,527 cycles inside the bound of 6,000. The bench measures 4,473 cycles in its workload run and at most 4,474 in any run on the derivative's RTL.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The engine region is narrower and taller than the base's, and the accumulator stays in its south-west part, away from the channels. ``scripts/report_margin.tcl`` reports the loop's worst slack on the derivative's final layout as on the base's. At the tree step of trial d3 it read +2.33 ns into ``accumulator[64]`` on the placement estimate.

@@ -58,7 +58,9 @@ proc earliest_sink_arrival {inst} {
     return $earliest
 }
 
-proc trim_clock_latency {target window {rounds 80}} {
+# With shared set, a chained buffer whose input net also feeds other branches may go as well, as long as its
+# driver keeps at most 8 loads.
+proc trim_clock_latency {target window {rounds 80} {shared 0}} {
     set block [ord::get_db_block]
     set pins [all_registers -edge_triggered -clock_pins]
     set removed 0
@@ -79,8 +81,12 @@ proc trim_clock_latency {target window {rounds 80}} {
         set chosen ""
         foreach name [clock_path_delay_buffers $latest] {
             set inst [$block findInst $name]
-            if {[llength [[[$inst findITerm A] getNet] getITerms]] != 2} {
-                continue
+            set input_pins [llength [[[$inst findITerm A] getNet] getITerms]]
+            if {$input_pins != 2} {
+                set output_loads [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+                if {!$shared || $input_pins - 2 + $output_loads > 8} {
+                    continue
+                }
             }
             if {[earliest_sink_arrival $inst] - 0.12 >= $target - $window} {
                 set chosen $name

@@ -17,7 +17,7 @@ size_clock_leaves sg13g2_buf_4 0.045
 
 # latency trim and balance
 estimate_parasitics -placement
-trim_clock_latency $::clock_latency_target $::clock_skew_window $::clock_trim_rounds
+trim_clock_latency $::clock_latency_target $::clock_skew_window $::clock_trim_rounds $::clock_trim_shared
 delay_register_tree $::register_tree_stages
 estimate_parasitics -placement
 trim_ctrl_latency $::ctrl_latency_share

@@ -35,6 +35,7 @@ set ::clock_skew_window 0.6
 set ::register_tree_stages 2
 set ::ctrl_latency_share 0.9
 set ::clock_trim_rounds 80
+set ::clock_trim_shared 0
 set ::trunk_repeaters 1
 
 # decoupling capacitance, in pF

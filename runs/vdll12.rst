@@ -42,3 +42,22 @@ The first placement of the derivative (``make vdll12-place``, 8 threads) passed 
      - 0.601
 
 d1's trim stopped after its 80 rounds with 7 delay buffers removed, since each round takes one sink off the top and the derivative has 8,936 of them, so the bulk of the tree stayed at 2.87 to 3.10 ns (10th to 90th percentile). Its latest sink (``g_channel[5]``'s status register) passed the tree builder's repeater on the trunk (``wire20713``, an ``sg13g2_buf_16`` 500 um from the port, 0.185 ns) and six chained delay buffers below the root. With 1,000 rounds (d2) the trim removed 42 buffers. d3 also removes the trunk's repeater. The placement estimate ignores the trunk's double width, so it shows d3's trunk 0.1 ns slower than d2's, while release 1.2's unrepeated 1,330 um trunk had 0.052 ns of wire delay after extraction. d3's settings went on to routing.
+
+A fourth tree step, d4, let the trim also remove chained buffers whose input net feeds other branches (``::clock_trim_shared``), where the driver keeps at most 8 loads. It removed 83 buffers and brought the bulk of the tree to 2.478 to 2.664 ns, but the latest sinks, the divider's registers behind two clock gates in a row, rose to 3.159 ns on the estimate: each removal adds the chain's loads to a driver above it, and one of them sat on the trunk's net, whose slew at the root grew to 0.678 ns on the estimate. The setting stays off.
+
+First route
+-----------
+
+d3's settings were routed (``make vdll12-finish``, 8 threads, 43 min from the tree step to the final database). Global routing ended with no overflow (Metal2 58%, Metal3 48%, Metal4 24%, Metal5 11% used) and detailed routing with no violation. The clock check on sign-off's extraction of the routed layout, before the post-route repair:
+
+.. code-block:: text
+
+    PASS clock_insertion_slow 2.533ns <=2.700ns
+    FAIL clock_skew_slow 0.672ns <=0.600ns
+    latest   2.533 ns  clk_core u_channel_bank.g_channel[5].pending_code_word[14]$_DFF_PN0_/CLK
+    earliest 1.861 ns  clk_core u_engine.gain_enable$_DFF_PN0_/CLK
+    PASS scan_enable_insertion_slow 1.809ns <=2.500ns
+    PASS clock_insertion_fast 1.066ns none
+    PASS clock_skew_fast 0.248ns none
+
+The placement estimate had read the tree 0.436 ns late (2.969 ns), against 0.307 ns in release 1.2, because it times the 1,500 um trunk without its double width. After extraction the port buffer drives the trunk with 0.071 ns of wire delay and a slew of 0.166 ns at the root. The latest path carries 0.57 ns of chained delay buffers, which the trim could not remove without taking other sinks below its window. The post-route repair's skew balance then padded 28 early sinks and took the skew to 0.552 ns on its own extraction.

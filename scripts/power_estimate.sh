@@ -6,7 +6,8 @@
 # net's activity, and OpenSTA reports the power at the typical corner with placement parasitics, or with
 # the given SPEF. It writes OUTDIR/power.txt (the groups), OUTDIR/instances.tsv (each instance) and
 # OUTDIR/annotation.txt (the pins that the simulation annotated), and the worst register clock-pin slew
-# at that corner in OUTDIR/clock_slew.txt.
+# at that corner in OUTDIR/clock_slew.txt. POWER_SOURCES names a patched copy of the sources (eco/apply.sh)
+# whose bench and vectors run instead of the frozen ones.
 set -uo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
@@ -31,6 +32,13 @@ mkdir -p "$out" || fail "cannot create $out"
 out=$(cd "$out" && pwd)
 odb=$(cd "$(dirname "$odb")" && pwd)/$(basename "$odb")
 [ -z "$spef" ] || spef=$(cd "$(dirname "$spef")" && pwd)/$(basename "$spef")
+sources=$root
+vectors=
+if [ -n "${POWER_SOURCES:-}" ]; then
+  sources=$(cd "$POWER_SOURCES" && pwd) || fail "no sources at $POWER_SOURCES"
+  vectors=+vectors=$sources/tests/cases/vectors/
+fi
+[ -f "$sources/tb/vdll_tb.sv" ] || fail "no bench in $sources/tb"
 cells_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 [ -f "$cells_lib" ] || fail "no typical Liberty at $cells_lib"
@@ -90,13 +98,13 @@ if ! verilator --timing --timescale 1ns/1ps --trace-saif -Wno-fatal -Wno-lint -W
     --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 \
     -I"$root/tb" -I"$root/rtl" \
     "$out/cells.v" "$sram_dir"/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v "$sram_dir"/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v "$sram_dir"/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    "$out/netlist.v" "$root/tb/vdll_tb.sv" "$out/dump.sv" -j 8 > "$out/compile.log" 2>&1; then
+    "$out/netlist.v" "$sources/tb/vdll_tb.sv" "$out/dump.sv" -j 8 > "$out/compile.log" 2>&1; then
   tail -20 "$out/compile.log"
   fail "verilator could not build the simulation (compile.log)"
 fi
 echo "compiled in $((SECONDS - start)) s"
 start=$SECONDS
-(cd "$root" && timeout 1800 "$out/obj/bench" +test=workload +period_ns=7.27) > "$out/simulation.log" 2>&1
+(cd "$root" && timeout 1800 "$out/obj/bench" +test=workload +period_ns=7.27 $vectors) > "$out/simulation.log" 2>&1
 status=$?
 echo "simulated in $((SECONDS - start)) s"
 [ "$status" -ne 124 ] || fail "simulation timed out"

@@ -56,3 +56,8 @@ reason = "the slave answers OKAY or SLVERR only, so the low response bit is alwa
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "every register and RAM word is 32-bit aligned, so the two low address bits select nothing"
+
+# power on the 12-channel workload, 5% above the specification's budget of 32.7 mW
+[[goal]]
+figure = "power_mw"
+max = 34.3
