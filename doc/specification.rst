@@ -534,7 +534,7 @@ Known risks
 12-channel derivative
 ---------------------
 
-``vdll12`` is the block at ``NUM_CHANNELS`` = 12, with release 1.3's function, ports, SRAMs, clocks, modes and scan ports, in an outline of its own. Its sources are release 1.3's, with the patches in ``eco/vdll12`` applied after the saturation patches: the top's channel count, and a correction of the collisions test's vector generator, which wrote one gain word twice with a free response from its seventeenth tick on, so that the model could not know the word's value (the run passed at 8 and 9 channels only by the handshake timing drawn for the first write). No other RTL changes. ``make vdll12-TARGET`` builds the flow variant ``vdll12``, and ``signoff/vdll12.toml`` signs it off at every target of this specification. Release 1.2's layout and release 1.3's ECO are unchanged.
+``vdll12`` is the block at ``NUM_CHANNELS`` = 12, with release 1.3's function, ports, SRAMs, clocks, modes and scan ports, in an outline of its own. Its sources are release 1.3's, with the patches in ``eco/vdll12`` applied after the saturation patches: the top's channel count, a correction of the collisions test's vector generator, which wrote one gain word twice with a free response from its seventeenth tick on, so that the model could not know the word's value (the run passed at 8 and 9 channels only by the handshake timing drawn for the first write), and an extension of the configuration run, which gives every channel a code word that leaves the code phase's low-half carry held at every 84th sample, a state that no run reached in channel 3 at 12 channels. No other RTL changes. ``make vdll12-TARGET`` builds the flow variant ``vdll12``, and ``signoff/vdll12.toml`` signs it off at every target of this specification. Release 1.2's layout and release 1.3's ECO are unchanged.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
@@ -658,7 +658,7 @@ The trunk runs from the port at the south-west corner to the tree's root near th
      - at most 2.64
      - 2.533
 
-The delay chains are the tree builder's balance between branches. The latency trim removes chain buffers from the latest sinks' paths as long as the earliest sink below each one stays inside the skew window, so the chains left depend on the tree and not on the die. Two settings differ from the base. The trim runs for up to 1,000 rounds instead of 80, because a round either removes one buffer or gives up on one sink, and with 8,936 sinks the base's 80 rounds stopped with the bulk of the derivative's tree 0.35 ns above the target (trial d1, 3.203 ns on the placement estimate). The tree builder's repeater on the trunk is removed, because the builder repeats the trunk by its placement estimate, which ignores the trunk's double width. After extraction the port buffer drives the whole 1,500 um with 0.071 ns of wire delay and a slew of 0.166 ns at the root. The placement estimate reads the tree 0.4 ns late with the unrepeated trunk (2.969 ns on trial d3), so the trim target of 2.65 ns is met with margin after extraction.
+The delay chains are the tree builder's balance between branches. The latency trim removes chain buffers from the latest sinks' paths as long as the earliest sink below each one stays inside the skew window, so the chains left depend on the tree and not on the die. Two settings differ from the base. The trim runs for up to 1,000 rounds instead of 80, because a round either removes one buffer or gives up on one sink, and with 8,936 sinks the base's 80 rounds stopped with the bulk of the derivative's tree 0.35 ns above the target (trial d1, 3.203 ns on the placement estimate). The tree builder's repeater on the trunk is removed, because the builder repeats the trunk by its placement estimate, which ignores the trunk's double width. After extraction the port buffer drives the whole 1,500 um with 0.071 ns of wire delay and a slew of 0.166 ns at the root, and the routed tree without the repeater arrived 0.153 ns earlier than with it (trials d2 and d3). The placement estimate reads the tree 0.4 ns late with the unrepeated trunk (2.969 ns on trial d3), so the trim target of 2.65 ns is met with margin after extraction.
 
 The post-route repair then pads the sinks that arrive more than 0.55 ns ahead of the latest, as in the base, since the skew after routing was 0.672 ns on trial d3. Where the insertion delay or the skew is still missed after three different attempts, the figure stands in ``signoff/pending`` and the release goes on.
 
