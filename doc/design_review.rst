@@ -180,13 +180,13 @@ The plan was reviewed against the requirements before any design work, by workin
    * - R34
      - The derivative's insertion budget closed by 0.06 ns, less than one chained delay buffer (0.09 to 0.15 ns), and rested on release 1.2's latest sink. On trial d3 the trim stopped with 957 sinks above its target and the clock check read 2.969 ns on the placement estimate. The latest sinks' chain buffers all had input nets shared with other branches, which the trim never removes, so 1,863 of the 2,000 latest sinks had no removable buffer at any round count. The plan named no step for a budget that does not close.
      - high
-     - The budget is rebuilt from the derivative's own latest paths after extraction. The trim may remove a chained buffer with a shared input net where its driver keeps at most 8 loads and every sink below it stays in the window. A target missed after three attempts stands in ``signoff/pending`` with its figure.
-     - trials d1 to d5 in the derivative's run record; the clock check at both corners on the derivative's final layout
+     - The budget is given with the derivative's own latest path after extraction (2.533 ns on trial d3 before the post-route repair, 2.509 ns after it). Removing chained buffers with shared input nets (trial d4) made the latest sinks later and stays off. A target missed after three attempts stands in ``signoff/pending`` with its figure.
+     - trials d1 to d4 in the derivative's run record; the clock check at both corners on the derivative's final layout
    * - R35
      - The trunk repeater was removed on figures of the base's 1,330 um trunk, while on the derivative's placement estimate the trunk without it was slower (2.969 against 2.873 ns at the latest sink).
      - medium
-     - Both trunk forms are compared after extraction of a routed derivative before one is kept.
-     - the derivative's run record
+     - Both trunk forms were routed and compared on sign-off's extraction: 2.686 ns with the repeater and 2.533 ns without it at the slow corner, so the repeater is removed.
+     - trials d2 and d3 in the derivative's run record
    * - R36
      - The tick load was described as a 12-load net across the channel rows with its farthest channel 1,000 um away. On trial d3 the 12 ``local_load`` registers lie within 322 um of ``centre_load`` and the long nets are those from each to its word gate (up to 415 um).
      - low

@@ -44,6 +44,47 @@ Release 1.3 is release 1.2's layout with the saturation status added by a functi
      - 0.854 mV
      - 0.854 mV
 
+12-channel derivative
+---------------------
+
+``vdll12`` is a second hard block with release 1.3's function at 12 channels: the same ports, registers (``ID`` reads 0x5644020C), SRAMs, clocks and modes, in a larger outline. It is an alternative to release 1.3's block, not a block beside it, and its views carry the same module name ``vdll_top``. It was signed off by run release-8 (commit 930fbde), and its views are built into ``build/views_vdll12`` by ``make views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``vdll12`` (run release-8)
+   * - die
+     - (0, 0) to (1,830.24, 1,315.44) um, 2,407,571 um2
+   * - core
+     - (10.08, 11.34) to (1,820.16, 1,304.10) um
+   * - west pins, Metal3
+     - ``clk_core``, ``rst_n`` at y = 165.06 and 165.90
+   * - north pins, Metal2
+     - 117 bus pins at x = 804.96 to 1,393.44
+   * - east pins, Metal3
+     - 6 front-end pins at y = 654.78 to 660.66
+   * - south pins, Metal2
+     - 25 test pins at x = 804.96 to 828.00
+   * - supply pins
+     - TopMetal1 stripes, 4 um wide, one of each net every 75.6 um, as in the base; nothing on TopMetal2
+   * - clock insertion and skew, slow corner
+     - 2.509 ns, 0.521 ns (fast corner 1.063 ns, 0.204 ns)
+   * - ``scan_en`` insertion, slow and fast corner
+     - 1.806 ns, 0.776 ns
+   * - scan chains
+     - 8 chains of 1,115 to 1,119 flip-flops, a shift of 44.8 us at 25 MHz
+   * - power on the 12-channel workload, typical corner
+     - 28.93 mW
+   * - static IR drop
+     - 0.441 mV
+   * - Liberty models
+     - an early and a late model at each corner, as for release 1.3; the earliest clock-to-output of ``s_axi_rdata[0]`` into 0.55 pF at the fast corner is 1.3763 ns in the early model and 1.3766 ns on the layout, and the views pass the same 33 read-back comparisons
+
+The port budgets, drivers and loads, resets, scan and BIST rules of the sections below hold for ``vdll12`` unchanged. The update takes 4,473 cycles at 12 channels, so ``UPDATE_DONE`` comes later after each tick than in ``vdll_top``, and a processor that reads the new residuals must wait for it rather than for a fixed time.
+
+The 25 south pins sit together at the west end of their window (x = 804.96 to 828.00 um), where the pin placer put them beside their registers, so the chip's test access logic reaches them from the south-west.
+
 Hand-off views
 --------------
 

@@ -32,3 +32,9 @@ release-6,2026-12-26,9ac9835,8,make signoff from a clean checkout: vdll SIGNOFF 
 release-6b,2026-12-26,b222cc1 (ECO stage and ECO sign-off from release-6's rebuilt release 1.2 database),8,ECO layout: vdll_saturation SIGNOFF OPEN with the nets_rerouted goal pending,0.183,0.000,0.083,0,0,830961,release_1_3.rst
 e6,2026-12-26,"the ECO stage of 12ab5cb, run before its commit, on release-6's rebuilt database",8,ECO layout: vdll_saturation 30 checks passed; goals failed only on the pending row; nets_rerouted 916,0.145,0.000,0.094,0,0,829912,release_1_3.rst
 release-7,2026-12-26,d782cfa,8,make signoff from a clean checkout: vdll SIGNOFF PASS; vdll_saturation SIGNOFF PASS,0.145,0.000,0.094,0,0,829912,release_1_3.rst
+d12-synth,2026-12-26,1ffed5c with eco/vdll12/01_channels.patch,12,synthesis and floorplan,,,,,,1163044,vdll12.rst
+d1,2026-12-26,83a567a before its commit,12,tree step with the base's settings: insertion 3.203 ns and skew 0.872 ns on the placement estimate,0.230,0.000,0.089,not routed,not routed,,vdll12.rst
+d2,2026-12-26,83a567a before its commit,12,tree step with 1000 trim rounds (2.873 ns); routed: insertion 2.686 ns and skew 0.668 ns extracted before repair,,,,0,,,vdll12.rst
+d3,2026-12-26,"83a567a, whose derivative layout equals 930fbde's",12,repaired layout: vdll12 29 checks passed; record failed (no row before --record); every own script passed,0.329,0.000,0.026,0,0,1062043,vdll12.rst
+d4,2026-12-26,930fbde with ::clock_trim_shared 1,12,tree step: insertion 3.159 ns and skew 0.814 ns on the placement estimate,0.324,0.000,0.072,not routed,not routed,,vdll12.rst
+release-8,2026-12-26,930fbde,8/12,make signoff from a clean checkout: vdll SIGNOFF PASS; vdll_saturation SIGNOFF PASS; vdll12 SIGNOFF PASS (figures of vdll12),0.329,0.000,0.026,0,0,1062043,vdll12.rst

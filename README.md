@@ -4,7 +4,7 @@ Icefield-VDLL is the vector delay lock loop of a GEO spacecraft GPS receiver. It
 
 <img src="runs/final_layout.png" width="420" alt="routed layout">
 
-Release 1.2 is signed off. Run release-5, `make signoff` from a clean checkout of commit 75b8a16 with an empty `build/`, ended SIGNOFF PASS (29 checks passed, none open) at the slow, typical and fast corners in both modes, every own script passed, and `signoff run signoff/vdll.toml --release` then passed the release bars on the same layout. Release 1.2 draws 22.9 mW on the sustained workload, 24.9% below release 1.1. Release 1.3 adds the saturation status as a functional ECO on release 1.2's layout: run release-7, `make signoff` from a clean checkout of commit d782cfa, ended SIGNOFF PASS on both layouts with every own script passing (see Release 1.3).
+Release 1.2 is signed off. Run release-5, `make signoff` from a clean checkout of commit 75b8a16 with an empty `build/`, ended SIGNOFF PASS (29 checks passed, none open) at the slow, typical and fast corners in both modes, every own script passed, and `signoff run signoff/vdll.toml --release` then passed the release bars on the same layout. Release 1.2 draws 22.9 mW on the sustained workload, 24.9% below release 1.1. Release 1.3 adds the saturation status as a functional ECO on release 1.2's layout: run release-7, `make signoff` from a clean checkout of commit d782cfa, ended SIGNOFF PASS on both layouts with every own script passing (see Release 1.3). Release 1.4 adds the 12-channel derivative `vdll12` in an outline of its own, signed off beside both by run release-8 (see 12-channel derivative vdll12).
 
 ## Targets and results
 
@@ -43,17 +43,26 @@ Placement of run release-5 coloured by unit (`make images`); the flow changes of
 
 Closed: release 1.3's functional ECO and its sign-off (run release-7); the specification and review table (`doc/`), the bit-exact reference model and its tests, the RTL at full size, the testbench against the model (12 runs), coverage and mutants, constraints for `func` and `shift`, synthesis, the frozen outline, floorplan, power grid with core Metal5 stripes, scan stitching, the clock tree with its trunk and clock nets on Metal4 and Metal5, decaps (1.49 nF), routing, antenna repair, the post-route repair stage, GDS, the hand-off views, and every sign-off check of release 1.2.
 
+Closed, release 1.4: the 12-channel derivative `vdll12`, its plan with the derived outline and its review (R34 to R40), its flow settings in `flow/vdll12`, its sign-off and views (run release-8).
+
+Open, release 1.4: `signoff/pending` is empty. The derivative's die-area window (2,383,000 to 2,432,000 um2) is held by the floorplan check, since the locked limits hold its aspect alone. The better test for a mutant survivor (`eco/vdll12/03_overflow.patch`, which makes the `configuration` run reach a held code-phase carry in every channel and catches mutant 22, `&code_high` stuck at 0 in channel 3's `code_overflow`) came after the release commit: on the later commit the derivative's lock, design, bench, coverage and mutants checks and the gate simulations of trial d3's netlists (its layout is release-8's) pass with it, with `load_pipeline` the only survivor, but run release-8 signed off the twelve runs without it.
+
 Open, release 1.3: nothing; `signoff/pending` is empty. The release bars of the ECO configuration passed (`signoff run --release`).
 
 Open, release 1.2: nothing. Release 1.2 meets its power target with the clock tree's buffers alone, and its RTL is release 1.1's. Items that were listed after release 1.0 (port drivers, `scan_en` timing, the Liberty models for hold, the margin on the worst paths and the placement pictures) are closed in release 1.1, and the change of 6e2806e (skew padding inside the incremental global-route round) ran through the whole `make signoff` of run release-4.
 
-Mutant survivors, which no legal test can reach at 8 channels:
+Mutant survivors, which no legal test can reach at 8 channels (at 12 channels, the lost reset on `load_pipeline` alone survives with `eco/vdll12/03_overflow.patch`):
 
 - A lost reset on the load pipeline (`load_pipeline`). The core reset that should clear it also clears every channel's pending and active rate words, the pipeline shifts in the engine's load, which is 0 in reset, and no rate word can be written before an update has started from a new tick. A stale load can therefore only copy 0 onto 0. The bench run `load_reset` asserts the reset at every cycle around a load and passes with and without the mutant.
 - The channel 7 carrier word's clock-gate select stuck at 1. The program writes the code and carrier words in one loop over channels 0 to 7, and nothing else writes a carrier word, so channel 7's own write is always the last before every load and overwrites what the mutant captured. The mutant is caught at 9 to 12 channels.
 
 Weaknesses seen and left:
 
+- Release 1.4: the derivative's hold slack at the fast corner is +0.026 ns, the smallest of the three layouts (release 1.2: +0.097 ns).
+- Release 1.4: the latency trim leaves 0.57 ns of chained delay buffers on the derivative's latest clock path, since removing them would take other sinks below the skew window; the insertion delay keeps 0.191 ns to its target. Removing chained buffers with shared input nets (trial d4) made the latest sinks later.
+- Release 1.4: the placement estimate reads the derivative's tree 0.44 ns later than the extraction (release 1.2: 0.31 ns), since it times the 1,500 um trunk without its double width, so the tree step's figures are pessimistic.
+- Release 1.4: the channels of the derivative place by their connections and not by their guides, and parts of channels 3, 5, 7 and 11 stand in the north-west around `u_corr_ram` (`runs/vdll12_place_units.png`). The 25 south pins sit at the west end of their window.
+- Release 1.3's vector generator writes one gain word twice in the collisions run from its seventeenth tick, with a free response. Its 8-channel vectors pass because the first write is refused by the handshake timing drawn; release 1.3 is unchanged, and the derivative's sources carry the correction (`eco/vdll12/02_collisions.patch`).
 - Release 1.3: the write-backs of disabled channels count, so a disabled channel with out-of-range words sets `SATURATED` at every update (review R26, the remedy needs a program change); a tick inside an update clears `VALID` for the update's remaining residual write-backs, unlike the model (R29, as in release 1.2). Both are stated in the interface.
 - Release 1.3: the count's hold at 0xFFFF is checked on the RTL only, by the long run of the hand-mutant script, not in the twelve bench runs and so not in the gate-level simulations. Two hand mutants (the 32-bit limit of `u_corr_ram` write-backs and a cleared write-back flagged) are unreachable with the program ROM, which a model test proves.
 - Release 1.3: `scan_en` reaches its last load 2.382 ns after the pin at the slow corner, 0.118 ns inside its target, and chain 3 is 19 flip-flops longer than the others. The new registers' reset and scan enables hang on buffers that each take one load of a full tree net, placed where the first new register needed one.
@@ -83,15 +92,43 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests and the test of the ECO cone copy's match proof (`eco/tests`), the four-state reset check, `signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants`, then for release 1.3 the patched copy's model tests, its four-state reset check, its hand mutants (with the long run to the count's hold at 0xFFFF) and `signoff run signoff/vdll_saturation.toml --only lock,design,bench` (`make eco-test`), the flow through detailed placement with the scan chains stitched (it stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check (outline, utilization, keep-outs, pin sides, macro orientation, region densities, routing layers and the scan chains), and `signoff run --early` on the placed database.
+It runs the model tests and the test of the ECO cone copy's match proof (`eco/tests`), the four-state reset check, `signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants`, then for release 1.3 the patched copy's model tests, its four-state reset check, its hand mutants (with the long run to the count's hold at 0xFFFF) and `signoff run signoff/vdll_saturation.toml --only lock,design,bench` (`make eco-test`), the flow through detailed placement with the scan chains stitched (it stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check (outline, utilization, keep-outs, pin sides, macro orientation, region densities, routing layers and the scan chains), and `signoff run --early` on the placed database. For the 12-channel derivative it then runs `signoff run signoff/vdll12.toml --only lock,design,bench` on the patched copy (`make vdll12-function`), its flow through detailed placement with the floorplan check (`make vdll12-check`), and `signoff run --early` on its placed database (`make vdll12-early`).
 
-`make signoff` builds release 1.2's layout from a clean checkout, synthesis to GDS and then the post-route repair (`make eco`, which repairs slew, setup and hold on sign-off's own extraction and pads the earliest clock sinks), runs the floorplan check and `signoff run signoff/vdll.toml` on the repaired layout with the project's own checks, and beside that sign-off runs release 1.3's ECO stage (`make eco-saturation`) on the repaired database. It then runs `signoff run signoff/vdll_saturation.toml` and the own checks on the ECO layout, and fails if any check of either fails. The own checks cover what the sign-off command does not measure: the scan shift simulation through all 8 chains on the final netlist (`scripts/scan_shift.sh`, Icarus), the four-state reset simulation (`scripts/xcheck_reset.sh`), clock insertion delay and skew and the `scan_en` insertion delay on the extracted layout at each corner (`scripts/check_clock.tcl`), utilization and region densities (`scripts/check_layout.tcl`), nothing on TopMetal2 and the TM2.bR spacing (`scripts/check_tm2.py`), and the IR-drop feed points against the layout (`scripts/power_sources.tcl`, which writes `signoff/vdll.power.toml`). The SDC sets no clock-path slew limit, so no own clock-slew check is run. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `FLOW_VARIANT` selects the build folder (default `base`).
+`make signoff` builds release 1.2's layout from a clean checkout, synthesis to GDS and then the post-route repair (`make eco`, which repairs slew, setup and hold on sign-off's own extraction and pads the earliest clock sinks), runs the floorplan check and `signoff run signoff/vdll.toml` on the repaired layout with the project's own checks, and beside that sign-off runs release 1.3's ECO stage (`make eco-saturation`) on the repaired database. It then runs `signoff run signoff/vdll_saturation.toml` and the own checks on the ECO layout. Beside the base's flow, on 6 threads of its own, it builds the 12-channel derivative's layout from its patched sources to GDS with its post-route repair and floorplan check, and then runs `signoff run signoff/vdll12.toml` and the own checks on it. It fails if any check of the three fails. The own checks cover what the sign-off command does not measure: the scan shift simulation through all 8 chains on the final netlist (`scripts/scan_shift.sh`, Icarus), the four-state reset simulation (`scripts/xcheck_reset.sh`), clock insertion delay and skew and the `scan_en` insertion delay on the extracted layout at each corner (`scripts/check_clock.tcl`), utilization and region densities (`scripts/check_layout.tcl`), nothing on TopMetal2 and the TM2.bR spacing (`scripts/check_tm2.py`), and the IR-drop feed points against the layout (`scripts/power_sources.tcl`, which writes `signoff/vdll.power.toml` and `signoff/vdll12.power.toml`). The SDC sets no clock-path slew limit, so no own clock-slew check is run. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `FLOW_VARIANT` selects the build folder (default `base`).
 
-`make views` builds the hand-off views of release 1.3's layout (`VIEWS_VARIANT=base_eco` for release 1.2's) into `build/views` (GDS, LEF abstract, netlists, SPEF at the slow and fast corners, an early and a late Liberty model at each of them, a standalone SDC for each mode), reads each back and compares it with the block's own figures. The integration notes (`doc/integration.rst`) describe them.
+`make views` builds the hand-off views of release 1.3's layout (`VIEWS_VARIANT=base_eco` for release 1.2's) into `build/views`, and those of the 12-channel derivative into `build/views_vdll12` (GDS, LEF abstract, netlists, SPEF at the slow and fast corners, an early and a late Liberty model at each of them, a standalone SDC for each mode), reads each back and compares it with the block's own figures. The integration notes (`doc/integration.rst`) describe them.
 
 `make power-estimate` (with `POWER_STAGE` 4_cts, 5_1_grt or 6_final) runs the sustained workload on the netlist of a database from the clock tree on and writes the flow's power estimate at the typical corner, the clock network's trace and the breakdown by unit and group into `build/power/` (`scripts/power_estimate.sh`, `scripts/clock_structure.tcl`, `scripts/power_breakdown.py`). It is the flow's estimate for judging a change before routing, not the sign-off figure.
 
-Other targets: `make synth`, `floorplan`, `place`, `report-place`, `images` (placement pictures, one coloured by unit), `cts`, `report-cts`, `route`, `finish`, `images-final` and `eco`. `scripts/report_margin.tcl` prints the figures of the release record (driver, slew and hold of `s_axi_rdata[0]`, the two former worst paths, `scan_en` in `shift`) from an extracted layout, one corner a session. Test vectors are regenerated with `python3 tests/cases/gen_vectors.py` and the program ROM with `python3 -m model.assembler`. `build/` may be a link to a folder outside the checkout.
+`make vdll12-TARGET` makes the derivative's patched sources (`eco/apply.sh vdll12`) and then TARGET in the flow variant `vdll12` with the settings of `flow/vdll12/` (for example `vdll12-place`, `vdll12-finish`, `vdll12-eco`, `vdll12-images`). Other targets: `make synth`, `floorplan`, `place`, `report-place`, `images` (placement pictures, one coloured by unit), `cts`, `report-cts`, `route`, `finish`, `images-final` and `eco`. `scripts/report_margin.tcl` prints the figures of the release record (driver, slew and hold of `s_axi_rdata[0]`, the two former worst paths, `scan_en` in `shift`) from an extracted layout, one corner a session. Test vectors are regenerated with `python3 tests/cases/gen_vectors.py` and the program ROM with `python3 -m model.assembler`. `build/` may be a link to a folder outside the checkout.
+
+## 12-channel derivative vdll12
+
+<img src="runs/vdll12_final_layout.png" width="420" alt="routed layout of vdll12">
+
+`vdll12` is the block at 12 channels with release 1.3's function, ports, SRAMs, clocks and modes, in an outline of its own (1,830.24 x 1,315.44 um). It is built by `make vdll12-TARGET` from release 1.3's sources with the patches in `eco/vdll12`, and signed off by `signoff/vdll12.toml`. Release 1.4 adds it. Run release-8, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` from a clean checkout of commit 930fbde with an empty `build/` (3 h 23 min, nothing committed into the checkout while it ran), ended SIGNOFF PASS on the derivative (29 checks passed, none open) with every own script passing (scan shift through all 8 chains, four-state reset simulation, clock check at both corners, densities, TopMetal2, feed points), beside SIGNOFF PASS on release 1.2's layout, rebuilt byte for byte, and on release 1.3's. The two steps of `make views` (`scripts/views.sh` on release 1.3's and on the derivative's layout, run by hand in the same checkout while the derivative's sign-off ran) built and read back both sets of views, 33 of 33 comparisons passing in each; release 1.3's LEF and Liberty values are release-7's. The derivative's layout equals that of trial d3 byte for byte.
+
+| target | limit | measured (run release-8) |
+|---|---|---|
+| core clock, slow corner | 7.27 ns, slack at least 0 | +0.329 ns slow, +2.123 ns typical, +2.647 ns fast, extracted, 5% OCV |
+| hold, every corner | slack at least 0 | +0.167 ns slow, +0.088 ns typical, +0.026 ns fast |
+| accumulator loop, no multicycle path or retiming | slack at least 0 | +2.240 ns at the slow corner, worst into any bit (`accumulator[64]`), `scripts/report_margin.tcl` on sign-off's extraction |
+| clock insertion delay, slow corner | at most 2.7 ns | 2.509 ns, extracted (own check); fast corner 1.063 ns |
+| clock skew, slow corner, SRAM clock pins included | at most 0.6 ns | 0.521 ns, extracted (own check); fast corner 0.204 ns |
+| `scan_en` insertion delay, slow corner | at most 2.5 ns | 1.806 ns, extracted (own check); fast corner 0.776 ns |
+| update, tick to load | at most 6,000 cycles | 4,473 cycles in the bench's workload run at 12 channels, at most 4,474 in any run |
+| outline | 1.4:1 at 54% from the first synthesis at 12 channels (specification); die 2,383,000 to 2,432,000 um2 (floorplan check) | 1,830.24 x 1,315.44 um, 2,407,571 um2, core 1.400:1, 53.6% at the floorplan |
+| bus outputs at the chip's load | 0.55 pF, within the kit's limits | `sg13g2_buf_8` beside each pin; `s_axi_rdata[0]` slew 0.450 ns at the slow corner into 0.557 pF (limit 2.507 ns); no slew or capacitance miss (sign-off's electrical check) |
+| signals on Metal1 to Metal5, nothing on TopMetal2 | | 0 shapes on TopMetal2 (own check), TM2.bR checked |
+| static IR drop | 3% per rail | 0.441 mV (0.037%) worst, with the assumed TopMetal2 feed points |
+| DRC and LVS | clean, no waiver | DRC clean, LVS clean |
+| power, typical corner, 12-channel workload | at most 34.3 mW (own goal, 5% above the budget of 32.7 mW) | 28.93 mW, of which the clock network 8.42 mW |
+| scan chains | 8, balanced | 1,115 to 1,119 flip-flops (8,926 in all), 44.8 us a shift at 25 MHz |
+| coverage and mutants | sign-off's bars | lines 99.3%, branches 98.6%, mutants 93.3% (100% in control logic) |
+
+<img src="runs/vdll12_place_units.png" width="420" alt="placement of vdll12 coloured by unit">
+
+The placement picture above is coloured by unit (release-8). The accumulator loop and the `s_axi_rdata[0]` figures were read with `scripts/report_margin.tcl`, one corner a session, on the extraction of trial d3, whose layout equals release-8's byte for byte, and `runs/power_vdll12.txt` breaks the power down by unit and group. The plan, its figures and its review (R34 to R40) are in the specification's section on the derivative, the trials in `runs/vdll12.rst`, and the integration figures in the integration notes.
 
 ## Release 1.3
 
