@@ -117,7 +117,7 @@ Run release-8 cloned commit 930fbde into a fresh checkout with an empty ``build/
     SIGNOFF PASS vdll12: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     release 1.2 flow and sign-off exit 0, release 1.3 ECO and sign-off exit 0, vdll12 flow and sign-off exit 0
 
-Every own script passed on all three layouts. Release 1.2's synthesized netlist, scan chains, final DEF and repaired database equal run release-7's byte for byte, and its GDS differs only in the dates of its library and cell records. Release 1.3's ECO database equals release-7's. The derivative's flow gave the same placement, tree, routing and repaired layout at 6 threads as trial d3 at 8 (its synthesized netlist differs only in the source paths of its attributes), so its sign-off figures equal d3's: setup +0.329 / +2.123 / +2.647 ns and hold +0.167 / +0.088 / +0.026 ns (slow, typical, fast), clock insertion 2.509 ns and skew 0.521 ns at the slow corner, ``scan_en`` insertion 1.806 ns, power 28.931 mW, IR drop 0.441 mV, 1,062,043 um2 of cells, 3,246,862 um of wire. The run wrote the derivative's rows of ``runs/signoff.csv``; the other rows did not change.
+Every own script passed on all three layouts. Release 1.2's synthesized netlist, scan chains, final DEF and repaired database equal run release-7's byte for byte, and its GDS differs only in the dates of its library and cell records. Release 1.3's ECO database equals release-7's. The derivative's flow gave the same placement, tree, routing and repaired layout at 6 threads as trial d3 at 8 (its synthesized netlist differs only in the source paths of its attributes), so its sign-off figures equal d3's: setup +0.329 / +2.123 / +2.647 ns and hold +0.167 / +0.088 / +0.026 ns (slow, typical, fast), clock insertion 2.509 ns and skew 0.521 ns at the slow corner, ``scan_en`` insertion 1.806 ns, power 28.931 mW, IR drop 0.441 mV, 1,062,043 um2 of cells, 3,246,862 um of wire. The run wrote the derivative's rows of ``runs/signoff.csv``; the other rows did not change. ``signoff run signoff/vdll12.toml --release`` on the same layout then ended SIGNOFF PASS with 30 checks, the record among them (10 min).
 
 The two steps of ``make views`` were run by hand in the same checkout while the derivative's sign-off ran (``scripts/views.sh saturation build/views`` and ``scripts/views.sh vdll12_eco build/views_vdll12``). Both passed 33 of 33 read-back comparisons. Release 1.3's LEF equals release-7's byte for byte and its Liberty values are unchanged. The derivative's earliest clock-to-output of ``s_axi_rdata[0]`` at the fast corner is 1.3763 ns in the early model and 1.3766 ns on the layout.
 

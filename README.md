@@ -106,7 +106,7 @@ It runs the model tests and the test of the ECO cone copy's match proof (`eco/te
 
 <img src="runs/vdll12_final_layout.png" width="420" alt="routed layout of vdll12">
 
-`vdll12` is the block at 12 channels with release 1.3's function, ports, SRAMs, clocks and modes, in an outline of its own (1,830.24 x 1,315.44 um). It is built by `make vdll12-TARGET` from release 1.3's sources with the patches in `eco/vdll12`, and signed off by `signoff/vdll12.toml`. Release 1.4 adds it. Run release-8, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` from a clean checkout of commit 930fbde with an empty `build/` (3 h 23 min, nothing committed into the checkout while it ran), ended SIGNOFF PASS on the derivative (29 checks passed, none open) with every own script passing (scan shift through all 8 chains, four-state reset simulation, clock check at both corners, densities, TopMetal2, feed points), beside SIGNOFF PASS on release 1.2's layout, rebuilt byte for byte, and on release 1.3's. The two steps of `make views` (`scripts/views.sh` on release 1.3's and on the derivative's layout, run by hand in the same checkout while the derivative's sign-off ran) built and read back both sets of views, 33 of 33 comparisons passing in each; release 1.3's LEF and Liberty values are release-7's. The derivative's layout equals that of trial d3 byte for byte.
+`vdll12` is the block at 12 channels with release 1.3's function, ports, SRAMs, clocks and modes, in an outline of its own (1,830.24 x 1,315.44 um). It is built by `make vdll12-TARGET` from release 1.3's sources with the patches in `eco/vdll12`, and signed off by `signoff/vdll12.toml`. Release 1.4 adds it. Run release-8, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` from a clean checkout of commit 930fbde with an empty `build/` (3 h 23 min, nothing committed into the checkout while it ran), ended SIGNOFF PASS on the derivative (29 checks passed, none open) with every own script passing (scan shift through all 8 chains, four-state reset simulation, clock check at both corners, densities, TopMetal2, feed points), beside SIGNOFF PASS on release 1.2's layout, rebuilt byte for byte, and on release 1.3's. The two steps of `make views` (`scripts/views.sh` on release 1.3's and on the derivative's layout, run by hand in the same checkout while the derivative's sign-off ran) built and read back both sets of views, 33 of 33 comparisons passing in each; release 1.3's LEF and Liberty values are release-7's. `signoff run signoff/vdll12.toml --release` then passed the release bars on the same layout (SIGNOFF PASS, 30 checks, the record among them). The derivative's layout equals that of trial d3 byte for byte.
 
 | target | limit | measured (run release-8) |
 |---|---|---|
