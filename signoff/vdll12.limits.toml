@@ -68,7 +68,12 @@ max = 6000
 figure = "macro_area_um2"
 min = 334826
 
-# 1.4:1 outline; its area joins once the first synthesis at 12 channels has derived it
+# outline at the starting utilization of 54%, 1.4:1, from the first synthesis at 12 channels and the five srams
+[[goal]]
+figure = "die_area_um2"
+min = 2383000
+max = 2432000
+
 [[goal]]
 figure = "core_aspect"
 value = "core_width_um / core_height_um"
