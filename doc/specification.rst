@@ -711,3 +711,67 @@ Accumulator loop
 ~~~~~~~~~~~~~~~~
 
 The engine region is narrower and taller than the base's, and the accumulator stays in its south-west part, away from the channels. ``scripts/report_margin.tcl`` reports the loop's worst slack on the derivative's final layout as on the base's. At the tree step of trial d3 it read +2.33 ns into ``accumulator[64]`` on the placement estimate.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.5 places spare cells in the derivative, so that a later fix of its control logic can be made in the metal layers alone. The spares are added by ``flow/spares.tcl`` after global placement, in clusters of one fixed mix, and then legalized with every other cell.
+
+The mix follows what the block's changes have used. Release 1.3's saturation status, a new feature rather than a fix, copied 229 gates and 24 registers into the register file, the engine and the top level. A fix is smaller: a changed condition, a further term in an enable, a held flag or a counter bit, which takes one to two dozen gates and one or two registers in one place. Each cluster can take one such fix. Its kinds are the ones that synthesis uses most in the block's logic (``nand2``, ``nor2``, ``inv``, ``o21ai``, ``a21oi`` and ``nand3`` make 70% of the logic gates in the derivative's synthesized netlist), with ``mux2`` for a select, ``xor2`` and ``xnor2`` for a compare or a count, and a ``buf_4`` to drive a long new net. The flip-flop is the block's only register, the scan flip-flop with asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - in 51 clusters
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3 each
+     - 153 each
+   * - ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
+     - 2 each
+     - 102 each
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_a22oi_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_buf_4``
+     - 1 each
+     - 51 each
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 102
+   * - ``sg13g2_tielo``, one for each spare
+     - 24
+     - 1,224
+
+A cluster holds 22 gates and 2 flip-flops. Every spare has its own tie cell, which holds all its inputs low, so that using a spare drops one short tie net and no other spare's wiring changes. Gates and tie cells are marked dont_touch, so that the repairs neither size nor remove them. Their outputs are left open.
+
+The clusters sit over the units whose registers a fix is likely to touch, at the centres of each unit's registers after global placement (k-means over the register places, with seeds spread along the unit's longer side, so that every run gives the same places).
+
+.. list-table::
+   :header-rows: 1
+
+   * - units
+     - clusters
+     - flip-flop clock and reset
+   * - each channel
+     - 3
+     - ``clk_core``, core reset
+   * - channel bank's shared logic (centre, dump, rate and read registers)
+     - 1
+     - ``clk_core``, core reset
+   * - engine
+     - 8
+     - ``clk_core``, core reset
+   * - register file and memory BIST
+     - 3
+     - ``clk_core``, core reset
+   * - AXI slave
+     - 1
+     - ``clk_ctrl``, bus reset
+   * - update control and reset control
+     - 2
+     - ``clk_core``, core reset
+
+No register of these units lies more than 200 um from the nearest cluster's centre, and the script stops the flow otherwise. In trial s1 the farthest lay 195.0 um away (a register of channel 11), and the other units' farthest registers 86 um (AXI slave) to 192 um (engine). A new net of 200 um carries about 35 fF and 0.4 kOhm by the flow's wire estimate. A change that needs a register farther from every cluster, or more gates than the clusters within reach hold, is made as a functional ECO with new cells instead.
+
+The spare flip-flops take their unit's ungated root clock and its domain reset before the tree is built, so they are sinks of the clock tree and loads of the reset tree from the first layout, and the scan stitching takes them into the chains by location like any other register. D is tied low, so each holds 0 and shifts in test. A change that uses one connects D and Q only, and leaves the tree, the skew, the reset tree and the chains as signed off. The price is 102 clock sinks that toggle in every cycle and 102 flip-flops more in the chains.
+
+The spares add 2,448 cells and 26,465 um2 (2.5% of the cell area). The eight chains then hold 1,128 to 1,131 flip-flops, so a shift of the longest takes 45.2 us at 25 MHz.

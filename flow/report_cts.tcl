@@ -38,5 +38,14 @@ foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
 }
 puts $report "registers and SRAMs: [spread $sinks]"
 puts $report "clock gates: [spread $gates]"
+
+# the same with the trunk rule's nets at their width
+# The placement estimate gives them the default clock wire, which reads the derivative's tree 0.44 ns late
+# at the slow corner (trial d3). With the kit's sheet resistance at the rule's width it reads 0.23 ns early,
+# since routed detours and the gated branches' extraction are not in it, so both figures are reported.
+source flow/trunk_estimate.tcl
+puts $report "nets with the trunk rule at its width: [estimate_trunk_parasitics]"
+puts $report "registers and SRAMs, trunk at its width: [spread $sinks]"
+puts $report "clock gates, trunk at its width: [spread $gates]"
 close $report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $::env(REPORTS_DIR)/cts_$corner.rpt

@@ -43,6 +43,9 @@ set ::trunk_repeaters 1
 # that charge under 10% of the supply with no help from the idle logic, the block carries 1.49 nF.
 set ::decap_target_pf 1490
 
+# spare cells, none in the base
+set ::spare_units {}
+
 # a derivative's own plan replaces the settings above
 if {[info exists ::env(BLOCK_SETUP)] && $::env(BLOCK_SETUP) ne ""} {
     source $::env(BLOCK_SETUP)

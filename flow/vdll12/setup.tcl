@@ -13,3 +13,23 @@ set ::trunk_repeaters 0
 
 # decoupling capacitance for the power budget of 32.7 mW
 set ::decap_target_pf 1650
+
+# spare cells
+# cluster label, units by name, cluster count and clock domain of the spare flip-flops
+set ::spare_units {}
+for {set channel 0} {$channel < 12} {incr channel} {
+    lappend ::spare_units channel$channel [list u_channel_bank.g_channel\[$channel\].] 3 core
+}
+lappend ::spare_units bank {u_channel_bank.centre u_channel_bank.dump u_channel_bank.rate u_channel_bank.read
+    u_channel_bank.interval u_channel_bank.local} 1 core
+lappend ::spare_units engine {u_engine.} 8 core
+lappend ::spare_units regfile {u_regfile. u_mem_bist.} 3 core
+lappend ::spare_units slave {u_axi_slave.} 1 ctrl
+lappend ::spare_units update {u_update_control. u_reset_control.} 2 core
+set ::spare_gates {
+    sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1
+    sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_nand3_1 1 sg13g2_nor3_1 1 sg13g2_a22oi_1 1
+    sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 2 sg13g2_buf_4 1
+}
+set ::spare_flops 2
+set ::spare_reach 200.0
