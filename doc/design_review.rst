@@ -140,8 +140,8 @@ The plan was reviewed against the requirements before any design work, by workin
    * - R26
      - The program runs the channel loops for every channel up to ``NUM_CHANNELS``. A disabled channel with zeroed words saturates its range offset in every update, so ``SATURATED`` would be set at every update and the count would fill in about 65 s.
      - medium
-     - Not changed, since it would need a change of the program ROM. The interface states the behaviour and the software remedy (consistent words for a disabled channel).
-     - bench run ``engine_access`` (a disabled channel's write-backs count)
+     - Not changed in version 2, since it would need a change of the program ROM. The interface states the behaviour and the software remedy (consistent words for a disabled channel). Version 3 (``vdll12`` with ``eco/enabled``) changes it without touching the ROM, and a saturating write-back counts only when its channel was enabled at the update's tick or when it belongs to no channel. Each channel keeps its enable from the last tick that dumped, because an overrun tick inside an update also takes a new configuration, and the ``NEXT`` that ends a loop steps the channel index past the last channel, so that the measurement update and propagation belong to no channel.
+     - version 2, bench run ``engine_access`` (a disabled channel's write-backs count). Version 3, bench run ``engine_access`` (far words in a disabled channel beside an enabled one, enables changed between updates and by a write while an update runs, ``ENABLE`` with ``PRN`` 0, 33 and 32, an overrun tick that takes new enables inside an update, write-backs of no channel with every channel disabled), the long run ``saturation_hold`` (the hold at 0xFFFF with one channel disabled), model tests, and the hand mutants of ``tests/enabled_mutants.sh``
    * - R27
      - The change request does not say when a core reset near T + U counts as interrupting the update, and a reset that falls just after T + U can hold ``irq`` high for one ``clk_ctrl`` period while ``IRQ_STATUS`` already reads 0.
      - low

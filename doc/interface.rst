@@ -193,8 +193,8 @@ Registers lie in the core domain, so a bus reset never disturbs them. Every regi
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5644_02NN
-     - [31:16] 0x5644, [15:8] version 2, [7:0] ``NUM_CHANNELS``
+     - 0x5644_0VNN
+     - [31:16] 0x5644, [15:8] version V (see below), [7:0] ``NUM_CHANNELS``
    * - 0x0004
      - ``CTRL``
      - RW
@@ -240,7 +240,25 @@ Registers lie in the core domain, so a bus reset never disturbs them. Every regi
 
 An event and a clearing write to ``IRQ_STATUS`` in the same core cycle leave the bit set. Every access to 0x0024 to 0x00FC gets SLVERR.
 
-Version 2 keeps every register, field, reset value and timing of version 1 and adds only ``SATURATED``, its enable and ``SATURATION_COUNT``. Software should accept version 1 or higher, read ``SATURATION_COUNT`` only from version 2 on, and write 0 to unnamed bits. A version 1 driver that writes all ones to ``IRQ_ENABLE`` enables ``SATURATED`` too, and must then clear it. Releases up to 1.2 report version 1.
+The version byte of ``ID`` tells which of the following the block implements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - reported by
+     - change from the version before
+   * - 1
+     - releases up to 1.2
+     - the first version
+   * - 2
+     - release 1.3 and the 12-channel derivative ``vdll12``
+     - ``SATURATED``, its enable and ``SATURATION_COUNT``
+   * - 3
+     - ``vdll12`` with the patch set ``eco/enabled``
+     - saturating write-backs of disabled channels no longer count (Saturation status)
+
+Version 2 keeps every register, field, reset value and timing of version 1 and adds only ``SATURATED``, its enable and ``SATURATION_COUNT``. Version 3 keeps every register, field, reset value and timing of version 2 and changes only which saturating write-backs count. Software should accept version 1 or higher, read ``SATURATION_COUNT`` only from version 2 on, and write 0 to unnamed bits. A version 1 driver that writes all ones to ``IRQ_ENABLE`` enables ``SATURATED`` too, and must then clear it. Release 1.3 and ``vdll12`` as signed off by run release-8 stay at version 2, and what this chapter gives for version 3 applies only to the block that reports it.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -385,10 +403,23 @@ Every ``WRB`` of the program is a write-back, whatever its destination. A write-
 
 The written value is unchanged by this: a RAM word takes the saturated R and a rate word takes R[31:0], as before. A write-back that the zero-invalid flag turns into 0 does not saturate. Only write-backs count. The operand windows and the divider's limit of 2^31 - 1 are not counted, and window 2 limits the range offset to 16 m a tick by design.
 
-A read performed in cycle X returns the register as written at edge X - 1 or earlier. Let I be the issue cycle of a write-back and P = I + 9 its write cycle. ``SATURATION_COUNT`` is written at edge P + 2, so a read performed in P + 3 or later includes the write-back and one performed earlier does not. The count holds at 0xFFFF. ``UPDATE_DONE`` and ``SATURATED`` are written together at edge T + U, ``SATURATED`` when at least one write-back of that update saturated. A read of ``IRQ_STATUS`` performed in T + U returns both clear and one performed in T + U + 1 returns both set. The last write-back of the program is written in T + U - 5 and counts from T + U - 2.
+A read performed in cycle X returns the register as written at edge X - 1 or earlier. Let I be the issue cycle of a write-back and P = I + 9 its write cycle. ``SATURATION_COUNT`` is written at edge P + 2, so a read performed in P + 3 or later includes the write-back and one performed earlier does not. The count holds at 0xFFFF. ``UPDATE_DONE`` and ``SATURATED`` are written together at edge T + U, ``SATURATED`` when at least one write-back of that update saturated and counted. A read of ``IRQ_STATUS`` performed in T + U returns both clear and one performed in T + U + 1 returns both set. The last write-back of the program is written in T + U - 5 and counts from T + U - 2.
 
-The program runs the channel loops for every channel up to ``NUM_CHANNELS``, enabled or not, and their write-backs count. A disabled channel whose satellite and channel words are far apart (its predicted range more than 2^20 m from its replica range, for example with zeroed words after a BIST run) saturates its range offset in every update. Software should give a disabled channel consistent words, or read the count as including it.
+The program runs the channel loops for every channel up to ``NUM_CHANNELS``, enabled or not, and computes and writes every result of a disabled channel as for an enabled one. In version 2 all these write-backs count. A disabled channel whose satellite and channel words are far apart (its predicted range more than 2^20 m from its replica range, for example with zeroed words after a BIST run) then saturates its range offset in every update, and software should give it consistent words or read the count as including it. In version 3 the write-backs of a disabled channel are still made, with the same values, but they do not count, so a disabled channel's words need no care.
 
 ``rst_n`` clears ``SATURATION_COUNT``, ``SATURATED`` and its enable, and ``CTRL.RUN``, so nothing counts after the reset until software starts updates again. With ``rst_n`` first sampled low in cycle F, the core domain enters reset just after edge F + 1. An update is interrupted, and sets neither ``UPDATE_DONE`` nor ``SATURATED``, when F is T + U - 1 or earlier. When F is T + U or later both bits are set at edge T + U and cleared just after edge F + 1, and an enabled bit can then hold ``irq`` high for one ``clk_ctrl`` period in which ``IRQ_STATUS`` already reads 0. ``s_axi_aresetn`` alone leaves these registers as they are. An overrun tick does not start an update, so it changes neither the count nor ``SATURATED``. A memory BIST run leaves both as they are.
 
 Ticks closer together than the update length lie outside the tick rule. Such a tick clears the channels' ``VALID`` bits while the update still runs, and the engine reads them live, so the residual write-backs of the channels that follow write 0 and do not count. The reference model keeps the ``VALID`` bits of the update's own tick, so in that case the correlation words and the count differ from it. This holds for release 1.2 as well.
+
+Counted write-backs in version 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A saturating write-back counts towards ``SATURATION_COUNT`` and ``SATURATED`` when it belongs to no channel, or when its channel was enabled in the configuration taken at the tick T that started the update. A channel is enabled when its ``ENABLE`` is set and its ``PRN`` lies in 1 to 32, so ``ENABLE`` with ``PRN`` 0 or 33 to 63 does not count. ``VALID`` plays no part, so a channel enabled at T counts in the two updates before it becomes valid.
+
+A write-back belongs to channel c when the program issues it in the pass for c of a loop over the channels. Such write-backs stand in the discriminator's loop and in the loop of predictions and rate words (Program chapter), and the measurement update's loop over the channels holds none. The pass for c of the discriminator also forms the correlation products of channel c + 1, and these belong to channel c as well. Every other write-back belongs to no channel: those of the measurement update and of propagation, and the products of channel 0 formed ahead of the discriminator's loop, which come from the tick's own 20-bit correlations and cannot saturate.
+
+The configuration taken at T is the one in ``CH_CONFIG`` when the channels end their interval at T, as given under Channel registers, so a write completed on the bus more than 8 cycles before T decides the count of T's update. It stays in force for the count until the next tick that is not an overrun, and that tick comes at T + U or later, after the last write-back of the update. Every write-back of the update is therefore judged against the same configuration, whatever its cycle. A counted write-back keeps the timing above: issued in I, it is in the count for a read performed in I + 12 or later, and it sets ``SATURATED`` at edge T + U.
+
+A ``CH_CONFIG`` write performed while an update runs is taken at the next tick, so it changes the count from that tick's update on and never the running one. When that next tick is an overrun inside the running update, the channel takes the new configuration at it and tracks with it, and the running update still counts with the configuration of T. Such a tick lies outside the tick rule for the residuals, as given above, but not for the count. The following update counts with the configuration in force at its own tick, which includes what the overrun took.
+
+A write-back that does not count changes nothing else, and the written value, the update length and every other register are as in version 2. An update whose only saturating write-backs belong to disabled channels sets ``UPDATE_DONE`` alone.

@@ -1,0 +1,2 @@
+saturation
+vdll12

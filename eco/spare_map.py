@@ -1,0 +1,362 @@
+"""Metal-only ECO: maps the cone copy's difference onto the layout's spare cells and writes the reconnection
+as OpenROAD Tcl."""
+import argparse
+import math
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cone_copy import Eco, Retry, TREE_LIMIT, odb_name, plain
+from netlist import Netlist, is_clock_gate, is_sequential, read_directions
+
+SPARE = re.compile(r'spare_(\w+?_\d+)_(\w+)_(\d+)$')
+
+
+class SpareEco(Eco):
+    def __init__(self, args, forbidden=frozenset()):
+        super().__init__(args, forbidden)
+        self.match_clock_gates()
+
+    # A clock gate takes its name from its enable's net, which synthesis names anew, so a gate of the new
+    # netlist that clocks exactly the registers of a gate of the layout takes that gate's name.
+    def match_clock_gates(self):
+        def members(netlist):
+            found = {}
+            for cell, (master, pins) in netlist.cells.items():
+                if not is_sequential(master) or is_clock_gate(master) or master.startswith('RM_'):
+                    continue
+                net, driver = self.through_buffers(netlist, pins['CLK'])
+                if driver is not None and is_clock_gate(netlist.cells[driver[0]][0]):
+                    found.setdefault(driver[0], set()).add(cell)
+            return found
+
+        old = {frozenset(cells): gate for gate, cells in members(self.old).items() if gate in self.layout.insts}
+        renamed = {}
+        for gate, cells in members(self.new).items():
+            target = old.get(frozenset(cells))
+            if target is not None and target != gate:
+                renamed[gate] = target
+        netlist = self.new
+        for gate, target in renamed.items():
+            if target in netlist.cells:
+                raise SystemExit(f'eco: clock gate {target} is in both netlists with other registers')
+            netlist.cells[target] = netlist.cells.pop(gate)
+        for net, (cell, pin) in list(netlist.driver.items()):
+            if cell in renamed:
+                netlist.driver[net] = (renamed[cell], pin)
+        for net, loads in netlist.loads.items():
+            netlist.loads[net] = [(renamed.get(cell, cell), pin) for cell, pin in loads]
+        self.renamed_gates = renamed
+
+    def place(self):
+        self.remap()
+        super().place()
+
+    # the copied gates again, in the spare kinds only
+    def remap(self):
+        self.spares = {}
+        for name, record in self.layout.insts.items():
+            match = SPARE.match(name)
+            if match and record['master'] != 'sg13g2_tielo':
+                self.spares[name] = {'master': record['master'], 'cluster': match.group(1),
+                                     'centre': self.layout.centre(name)}
+        kinds = sorted({s['master'] for s in self.spares.values() if not s['master'].startswith('sg13g2_sdf')})
+        if not kinds:
+            raise SystemExit('eco: the layout has no spare gates')
+        if not self.new_cells:
+            self.mapped_from = {}
+            return
+
+        driven = set()
+        for cell in self.new_cells.values():
+            driven.update(net for pin, net in cell['pins'].items() if not self._is_input(cell['master'], pin))
+        outputs = ({record['d'] for record in self.registers.values()} | set(self.gates.values())) & driven
+        inputs = set()
+        for cell in self.new_cells.values():
+            for pin, net in cell['pins'].items():
+                if self._is_input(cell['master'], pin) and net not in driven:
+                    inputs.add(net)
+        names = {}
+        for index, net in enumerate(sorted(inputs)):
+            names[net] = f'in_{index}'
+        for index, net in enumerate(sorted(outputs, key=lambda n: int(n.rsplit('_', 1)[1]))):
+            names[net] = f'out_{index}'
+        for net in driven:
+            names.setdefault(net, 'w_' + net.rsplit('_', 1)[1])
+        lines = ['module vdll_top(' + ', '.join(names[n] for n in sorted(inputs | outputs, key=lambda n: names[n]))
+                 + ');']
+        lines += [f'  input {names[n]};' for n in sorted(inputs, key=lambda n: names[n])]
+        lines += [f'  output {names[n]};' for n in sorted(outputs, key=lambda n: names[n])]
+        lines += [f'  wire {names[n]};' for n in sorted(driven - outputs, key=lambda n: names[n])]
+        for name, cell in sorted(self.new_cells.items()):
+            pins = ', '.join(f'.{pin}({names[net]})' for pin, net in sorted(cell['pins'].items()))
+            lines.append(f'  {cell["master"]} {name} ({pins});')
+        lines.append('endmodule')
+
+        work = tempfile.mkdtemp(prefix='spare_map_')
+        with open(os.path.join(work, 'patch.v'), 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        liberty = self.liberty
+        dont_use = ' '.join(f'-dont_use {cell}' for cell in sorted(read_directions([liberty])) if cell not in kinds)
+        script = (f'read_liberty -ignore_miss_func {liberty}; read_verilog {work}/patch.v; hierarchy -top vdll_top; '
+                  f'flatten; opt -purge; abc -liberty {liberty} {dont_use}; opt_clean -purge; '
+                  f'write_verilog -noattr -noexpr {work}/mapped.v')
+        result = subprocess.run(['yosys', '-q', '-p', script], capture_output=True, text=True)
+        if result.returncode != 0:
+            raise SystemExit(f'eco: the spare mapping failed in {work}:\n{result.stderr[-2000:]}')
+        mapped = Netlist(os.path.join(work, 'mapped.v'))
+
+        # back to layout nets
+        by_name = {names[n]: n for n in inputs | outputs}
+        for alias, target in mapped.alias.items():
+            if alias in by_name and target not in by_name:
+                by_name[target] = by_name[alias]
+        internal = {}
+
+        def net_of(token):
+            token = mapped.alias.get(token, token)
+            if token in by_name:
+                return by_name[token]
+            if token in ("1'b0", "1'h0", "1'b1", "1'h1"):
+                raise SystemExit('eco: the mapped patch has a constant output or input')
+            if token not in internal:
+                internal[token] = self.fresh('net')
+            return internal[token]
+
+        self.new_cells = {}
+        self.mapped_from = {}
+        for cell, (master, pins) in sorted(mapped.cells.items()):
+            if master not in kinds:
+                raise SystemExit(f'eco: the spare mapping used {master}')
+            name = self.fresh('gate')
+            self.new_cells[name] = {'master': master, 'pins': {p: net_of(n) for p, n in pins.items()},
+                                    'source': cell}
+        for alias, target in mapped.alias.items():
+            if alias in by_name and by_name[alias] in outputs and target in by_name and by_name[target] in inputs:
+                self.substitute(by_name[alias], by_name[target])
+        queues = {record['q'] for record in self.registers.values() if 'q' in record}
+        self.new_nets = (self.new_nets & (outputs | queues)) | set(internal.values())
+
+    def spare_domain(self, spare):
+        return 'ctrl' if self.spares[spare]['cluster'].startswith('slave') else 'core'
+
+    def replace_net(self, old, new):
+        self.new_nets.discard(old)
+        for cell in self.new_cells.values():
+            for pin, net in cell['pins'].items():
+                if net == old:
+                    cell['pins'][pin] = new
+        self.substitute(old, new)
+
+    def substitute(self, old, new):
+        for record in self.registers.values():
+            if record.get('d') == old:
+                record['d'] = new
+        for gate, net in list(self.gates.items()):
+            if net == old:
+                self.gates[gate] = new
+
+    # a net that would pass the fanout limit feeds its new loads through spare buffers
+    def split_fanout(self):
+        super().split_fanout()
+        for cell in self.new_cells.values():
+            if cell['source'] == 'fanout':
+                cell['master'] = 'sg13g2_buf_4'
+
+    def attach(self):
+        free = {name: dict(record) for name, record in self.spares.items()}
+        self.assigned = {}
+        self.reach = {}
+        self.flops = {}
+        domains = {'clk_core': 'core_reset_n'}
+        for cell in sorted(self.registers):
+            record = self.registers[cell]
+            if not record['new']:
+                continue
+            root = self.root(record['clock']) if record['clock'].startswith('GATE:') else record['clock']
+            reset, _ = self.through_buffers(self.new, record.get('reset') or '')
+            if root not in domains or reset != domains[root]:
+                raise SystemExit(f'eco: {cell} is clocked from {root} with reset {reset}, which no spare flip-flop has')
+            x, y = self.positions['register:' + cell]
+            best = None
+            for spare, spare_record in free.items():
+                if spare in self.flops.values() or not spare_record['master'].startswith('sg13g2_sdfrbpq'):
+                    continue
+                if self.layout.pins[spare]['CLK'][1] == 'NULL' or self.spare_domain(spare) != 'core':
+                    continue
+                sx, sy = spare_record['centre']
+                distance = abs(sx - x) + abs(sy - y)
+                if best is None or distance < best[0]:
+                    best = (distance, spare)
+            if best is None:
+                raise SystemExit(f'eco: no spare flip-flop left for {cell}')
+            self.flops[cell] = best[1]
+            self.reach['register:' + cell] = best[0] / self.layout.dbu
+            queue = self.layout.pins[best[1]]['Q'][1]
+            self.replace_net(record['q'], queue)
+            record['q'] = queue
+        wanted = []
+        for name, cell in self.new_cells.items():
+            x, y = self.positions[name]
+            for spare, record in free.items():
+                if record['master'] == cell['master']:
+                    sx, sy = record['centre']
+                    wanted.append((abs(sx - x) + abs(sy - y), name, spare))
+        wanted.sort()
+        used = set()
+        for distance, name, spare in wanted:
+            if name in self.assigned or spare in used:
+                continue
+            self.assigned[name] = spare
+            self.reach[name] = distance / self.layout.dbu
+            used.add(spare)
+        for name, cell in self.new_cells.items():
+            if name not in self.assigned:
+                raise SystemExit(f'eco: no spare {cell["master"]} left for {name}')
+
+    # gates of the old cones left without loads stay in place, since no cell may be removed
+    def sweep(self):
+        super().sweep()
+        self.unloaded = list(self.dead)
+        self.dead = []
+
+    def write(self):
+        tcl = []
+        emit = tcl.append
+        emit('set block [ord::get_db_block]')
+        emit('proc eco_net {name} {')
+        emit('    set net [[ord::get_db_block] findNet $name]')
+        emit('    if {$net eq "NULL"} { error "eco: net $name not found" }')
+        emit('    return $net')
+        emit('}')
+        emit('proc eco_inst {name} {')
+        emit('    set inst [[ord::get_db_block] findInst $name]')
+        emit('    if {$inst eq "NULL"} { error "eco: instance $name not found" }')
+        emit('    return $inst')
+        emit('}')
+        emit('proc eco_connect {inst pin net} {')
+        emit('    set iterm [$inst findITerm $pin]')
+        emit('    if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }')
+        emit('    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }')
+        emit('    $iterm connect $net')
+        emit('}')
+        emit('set ::eco_rerouted {}')
+        emit('set ::eco_emptied {}')
+
+        def net_ref(net):
+            return f'[eco_net {{{odb_name(net)}}}]'
+
+        for net in sorted(self.new_nets, key=lambda n: int(n.rsplit('_', 1)[1])):
+            emit(f'odb::dbNet_create $block {net}')
+        emptied = set()
+        for name, cell in sorted(self.new_cells.items(), key=lambda item: int(item[0].rsplit('_', 1)[1])):
+            spare = self.assigned[name]
+            emit(f'set inst [eco_inst {odb_name(spare)}]')
+            emit('$inst setDoNotTouch 0')
+            for pin, net in sorted(cell['pins'].items()):
+                emit(f'eco_connect $inst {pin} {net_ref(net)}')
+            emit('$inst setDoNotTouch 1')
+            for pin, (direction, net) in self.layout.pins[spare].items():
+                if direction != 'OUTPUT':
+                    emptied.add(net)
+        self.unchanged = []
+        for cell in sorted(self.registers):
+            record = self.registers[cell]
+            if record['new']:
+                spare = self.flops[cell]
+                emit(f'eco_connect [eco_inst {odb_name(spare)}] D {net_ref(record["d"])}')
+                emptied.add(self.layout.pins[spare]['D'][1])
+                self.touched.add(record['q'])
+                continue
+            old_net = self.layout.pins[cell]['D'][1]
+            if old_net == record['d']:
+                self.unchanged.append(cell)
+                continue
+            emit(f'eco_connect [eco_inst {{{odb_name(cell)}}}] D {net_ref(record["d"])}')
+            self.touched.add(old_net)
+        for gate, net in sorted(self.gates.items()):
+            old_net = self.layout.pins[gate]['GATE'][1]
+            if old_net == net:
+                continue
+            emit(f'eco_connect [eco_inst {{{odb_name(gate)}}}] GATE {net_ref(net)}')
+            self.touched.add(old_net)
+            self.touched.add(net)
+        for inst, pin, net in self.moves:
+            emit(f'eco_connect [eco_inst {{{odb_name(inst)}}}] {pin} {net_ref(net)}')
+        for net in sorted(emptied):
+            emit(f'set net [eco_net {{{odb_name(net)}}}]')
+            emit('if {[llength [$net getITerms]] > 1} { error "eco: [$net getName] still has loads" }')
+            emit('lappend ::eco_emptied [$net getName]')
+            emit('odb::dbNet_destroy $net')
+        rerouted = sorted((self.touched | self.new_nets) - emptied)
+        for net in rerouted:
+            emit(f'lappend ::eco_rerouted {{{odb_name(net)}}}')
+        with open(self.args.tcl, 'w') as handle:
+            handle.write('\n'.join(tcl) + '\n')
+        with open(self.args.nets_out, 'w') as handle:
+            for net in rerouted:
+                handle.write(plain(net) + '\n')
+
+        by_kind = {}
+        for cell in self.new_cells.values():
+            by_kind[cell['master']] = by_kind.get(cell['master'], 0) + 1
+        with open(self.args.report, 'w') as handle:
+            changed = sorted(c for c, r in self.registers.items() if not r['new'] and c not in self.unchanged)
+            handle.write(f'registers with a new cone: {len(changed)}\n')
+            for cell in changed:
+                handle.write(f'  {cell}\n')
+            handle.write(f'listed registers whose cone maps onto its old net: {len(self.unchanged)}\n')
+            handle.write(f'new registers on spare flip-flops: {len(self.flops)}\n')
+            for cell in sorted(self.flops):
+                handle.write(f'  {cell}  {self.flops[cell]}  {self.reach["register:" + cell]:.1f}\n')
+            moved = [g for g, n in self.gates.items() if self.layout.pins[g]['GATE'][1] != n]
+            handle.write(f'clock gates with a new enable: {len(moved)}\n')
+            for gate in sorted(moved):
+                handle.write(f'  {plain(gate)}\n')
+            handle.write(f'old loads moved behind a spare buffer: {len(self.moves)}\n')
+            handle.write(f'spare gates used: {len(self.new_cells)}\n')
+            for master in sorted(by_kind):
+                handle.write(f'  {master} {by_kind[master]}\n')
+            handle.write('spare  kind  distance from the place its neighbours ask for (um)\n')
+            for name in sorted(self.new_cells, key=lambda n: int(n.rsplit('_', 1)[1])):
+                handle.write(f'  {self.assigned[name]}  {self.new_cells[name]["master"]}  {self.reach[name]:.1f}\n')
+            handle.write(f'gates of the old cones left without loads, kept in place: {len(self.unloaded)}\n')
+            for inst in sorted(self.unloaded):
+                handle.write(f'  {plain(inst)}\n')
+            handle.write(f'nets taken from the layout by function, each proved by SAT: {len(self.matches)}\n')
+            handle.write(f'spare tie nets dropped: {len(emptied)}\n')
+            handle.write(f'nets to route again: {len(rerouted)}\n')
+        print(open(self.args.report).read())
+
+
+def main():
+    parser = argparse.ArgumentParser(description='metal-only ECO on spare cells')
+    parser.add_argument('--old', required=True, help='netlist the layout was built from')
+    parser.add_argument('--new', required=True, help='resynthesized netlist')
+    parser.add_argument('--dump', required=True, help='eco/dump.tcl output of the layout')
+    parser.add_argument('--registers', required=True, help='existing registers whose cones change')
+    parser.add_argument('--chains', required=True, help='scan chain order of the layout')
+    parser.add_argument('--liberty', required=True, help='Liberty of the spare kinds, for the mapping')
+    parser.add_argument('--prefix', required=True)
+    parser.add_argument('--tcl', required=True)
+    parser.add_argument('--nets-out', required=True, help='nets to route again, one a line')
+    parser.add_argument('--report', required=True)
+    args = parser.parse_args()
+    forbidden = set()
+    for attempt in range(8):
+        eco = SpareEco(args, forbidden)
+        eco.liberty = args.liberty
+        try:
+            eco.run()
+            return
+        except Retry:
+            print(f'eco: {len(eco.forbidden) - len(forbidden)} functional matches not proved, mapped again')
+            forbidden = eco.forbidden
+    raise SystemExit('eco: functional matches still not proved after eight attempts')
+
+
+if __name__ == '__main__':
+    main()
