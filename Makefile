@@ -15,7 +15,7 @@ REPORTS = build/flow/reports/ihp-sg13g2/vdll/$(FLOW_VARIANT)
 
 .PHONY: ci test eco-test power-estimate report-place report-cts synth floorplan place cts route finish global-place check early images images-final eco eco-saturation signoff clean
 
-ci: test eco-test check early vdll12-function vdll12-check vdll12-early
+ci: test eco-test check early vdll12-function vdll12-check vdll12-early enabled-function
 
 test:
 	python3 -m pytest -q tests eco/tests
@@ -60,8 +60,27 @@ eco-test:
 eco-saturation: eco
 	bash eco/stage.sh saturation $(FLOW_VARIANT)_eco 8
 
-# sign-off judges release 1.2's repaired layout, release 1.3's and the 12-channel derivative's, and fails if
-# any of them fails
+# release 1.5, the change R26: the patches in eco/enabled on a copy of the derivative's sources, then a
+# metal-only ECO on the derivative's spare cells into the variant vdll12_enabled
+# The stage runs on four threads whatever NUM_CORES is, so that every run of it gives the same layout.
+METAL_RESULTS = build/flow/results/ihp-sg13g2/vdll/vdll12_enabled
+
+.PHONY: enabled-source enabled-function enabled-test eco-enabled
+enabled-source:
+	bash eco/apply.sh enabled
+
+enabled-function: enabled-source
+	signoff run signoff/vdll12_enabled.toml --only lock,design,bench --out build/signoff/enabled_function
+
+enabled-test: enabled-source
+	python3 -m pytest -q build/eco/enabled/source/tests
+	bash build/eco/enabled/source/tests/enabled_mutants.sh build/eco/enabled/mutants
+
+eco-enabled: vdll12-eco
+	bash eco/metal.sh enabled vdll12_eco 4 vdll12_enabled
+
+# sign-off judges release 1.2's repaired layout, release 1.3's, the 12-channel derivative's and its
+# metal-only ECO, and fails if any of them fails
 # The derivative's flow runs beside the base's on a thread count of its own, and the saturation ECO stage
 # beside release 1.2's sign-off. Each flow repeats exactly only at its own thread count.
 DERIVATIVE_CORES = 6
@@ -69,7 +88,8 @@ RESULTS12 = build/flow/results/ihp-sg13g2/vdll/vdll12
 
 signoff:
 	mkdir -p build/eco build/signoff
-	$(MAKE) --no-print-directory vdll12-eco vdll12-check NUM_CORES=$(DERIVATIVE_CORES) > build/signoff/vdll12_flow.log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory vdll12-eco vdll12-check NUM_CORES=$(DERIVATIVE_CORES) > build/signoff/vdll12_flow.log 2>&1 && \
+	  $(MAKE) --no-print-directory enabled-test eco-enabled > build/signoff/enabled_flow.log 2>&1 & derivative=$$!; \
 	$(MAKE) --no-print-directory eco check; base=$$?; frozen=$$base; eco=$$base; \
 	if [ $$base -eq 0 ]; then \
 	  bash eco/stage.sh saturation $(FLOW_VARIANT)_eco 8 > build/eco/saturation_stage.log 2>&1 & stage=$$!; \
@@ -77,16 +97,21 @@ signoff:
 	  wait $$stage; eco=$$?; tail -n 20 build/eco/saturation_stage.log; \
 	  if [ $$eco -eq 0 ]; then bash scripts/signoff.sh $(ECO_RESULTS) saturation signoff/vdll_saturation.toml; eco=$$?; fi; \
 	fi; \
-	wait $$derivative; twelve=$$?; tail -n 20 build/signoff/vdll12_flow.log; \
-	if [ $$twelve -eq 0 ]; then bash scripts/signoff.sh $(RESULTS12)_eco vdll12_eco signoff/vdll12.toml; twelve=$$?; fi; \
-	echo "release 1.2 flow and sign-off exit $$frozen, release 1.3 ECO and sign-off exit $$eco, vdll12 flow and sign-off exit $$twelve"; \
-	[ $$frozen -eq 0 ] && [ $$eco -eq 0 ] && [ $$twelve -eq 0 ]
+	wait $$derivative; derived=$$?; twelve=$$derived; enabled=$$derived; \
+	tail -n 20 build/signoff/vdll12_flow.log; tail -n 20 build/signoff/enabled_flow.log; \
+	if [ $$derived -eq 0 ]; then \
+	  bash scripts/signoff.sh $(RESULTS12)_eco vdll12_eco signoff/vdll12.toml > build/signoff/vdll12_signoff.log 2>&1 & first=$$!; \
+	  bash scripts/signoff.sh $(METAL_RESULTS) vdll12_enabled signoff/vdll12_enabled.toml; enabled=$$?; \
+	  wait $$first; twelve=$$?; tail -n 20 build/signoff/vdll12_signoff.log; \
+	fi; \
+	echo "release 1.2 flow and sign-off exit $$frozen, release 1.3 ECO and sign-off exit $$eco, vdll12 flow and sign-off exit $$twelve, vdll12_enabled ECO and sign-off exit $$enabled"; \
+	[ $$frozen -eq 0 ] && [ $$eco -eq 0 ] && [ $$twelve -eq 0 ] && [ $$enabled -eq 0 ]
 
 # the flow's power estimate on the workload's activity, by group and unit, at the tree stage or later
 # (POWER_STAGE names the database: 4_cts, 5_1_grt, 6_final)
 POWER_STAGE ?= 4_cts
 POWER_OUT = build/power/$(FLOW_VARIANT)_$(POWER_STAGE)
-PATCHED_SOURCES = $(if $(filter vdll12 vdll12_%,$(FLOW_VARIANT)),build/eco/vdll12/source,$(if $(filter saturation,$(FLOW_VARIANT)),build/eco/saturation/source,))
+PATCHED_SOURCES = $(if $(filter vdll12_enabled,$(FLOW_VARIANT)),build/eco/enabled/source,$(if $(filter vdll12 vdll12_%,$(FLOW_VARIANT)),build/eco/vdll12/source,$(if $(filter saturation,$(FLOW_VARIANT)),build/eco/saturation/source,)))
 power-estimate:
 	POWER_SOURCES=$(PATCHED_SOURCES) bash scripts/power_estimate.sh $(RESULTS)/$(POWER_STAGE).odb $(POWER_OUT)
 	STRUCTURE_ODB=$(RESULTS)/$(POWER_STAGE).odb STRUCTURE_OUT=$(POWER_OUT)/structure openroad -no_init -no_splash -exit scripts/clock_structure.tcl
@@ -119,10 +144,11 @@ report-cts: cts
 	REPORT_CORNER=fast $(ORFS) run RUN_SCRIPT=flow/report_cts.tcl RUN_LOG_NAME_STEM=report_cts_fast
 
 # hand-off views of the final databases: release 1.3 in build/views, the 12-channel derivative in
-# build/views_vdll12; both variants must be finished
+# build/views_vdll12 and its metal-only ECO in build/views_enabled; every variant must be finished
 VIEWS_VARIANT ?= saturation
 
 .PHONY: views
 views:
 	bash scripts/views.sh $(VIEWS_VARIANT) build/views
 	bash scripts/views.sh vdll12_eco build/views_vdll12
+	bash scripts/views.sh vdll12_enabled build/views_enabled

@@ -717,7 +717,7 @@ Spare cells
 
 Release 1.5 places spare cells in the derivative, so that a later fix of its control logic can be made in the metal layers alone. The spares are added by ``flow/spares.tcl`` after global placement, in clusters of one fixed mix, and then legalized with every other cell.
 
-The mix follows what the block's changes have used. Release 1.3's saturation status, a new feature rather than a fix, copied 229 gates and 24 registers into the register file, the engine and the top level. A fix is smaller: a changed condition, a further term in an enable, a held flag or a counter bit, which takes one to two dozen gates and one or two registers in one place. Each cluster can take one such fix. Its kinds are the ones that synthesis uses most in the block's logic (``nand2``, ``nor2``, ``inv``, ``o21ai``, ``a21oi`` and ``nand3`` make 70% of the logic gates in the derivative's synthesized netlist), with ``mux2`` for a select, ``xor2`` and ``xnor2`` for a compare or a count, and a ``buf_4`` to drive a long new net. The flip-flop is the block's only register, the scan flip-flop with asynchronous reset.
+The mix follows what the block's changes have used. Release 1.3's saturation status, a new feature rather than a fix, copied 229 gates and 24 registers into the register file, the engine and the top level. A fix is smaller: a changed condition, a further term in an enable, a held flag or a counter bit, which takes one to two dozen gates and one or two registers in one place. Each cluster can take one such fix. Its kinds are the ones that synthesis uses most in the block's logic (``nand2``, ``nor2``, ``inv``, ``o21ai``, ``a21oi`` and ``nand3`` make 70% of the logic gates in the derivative's synthesized netlist), with ``mux2`` for a select, ``xor2`` and ``xnor2`` for a compare or a count, and a ``buf_4`` to drive a long new net. A delay cell can mend a hold miss and an antenna diode a long new net, since the change can add neither. The flip-flop is the block's only register, the scan flip-flop with asynchronous reset, so a register that a metal-only change adds must have a reset.
 
 .. list-table::
    :header-rows: 1
@@ -731,17 +731,17 @@ The mix follows what the block's changes have used. Release 1.3's saturation sta
    * - ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
      - 2 each
      - 102 each
-   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_a22oi_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_buf_4``
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_a22oi_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_antennanp``
      - 1 each
      - 51 each
    * - ``sg13g2_sdfrbpq_1``
      - 2
      - 102
    * - ``sg13g2_tielo``, one for each spare
-     - 24
-     - 1,224
+     - 26
+     - 1,326
 
-A cluster holds 22 gates and 2 flip-flops. Every spare has its own tie cell, which holds all its inputs low, so that using a spare drops one short tie net and no other spare's wiring changes. Gates and tie cells are marked dont_touch, so that the repairs neither size nor remove them. Their outputs are left open.
+A cluster holds 24 gates and 2 flip-flops. Every spare has its own tie cell, which holds all its inputs low, so that using a spare drops one short tie net and no other spare's wiring changes. The script joins every spare to the supplies before it marks the gates and tie cells dont_touch, because ``global_connect`` skips dont_touch cells, and it stops the flow if a spare has a supply pin on no net. The marks keep the repairs from sizing or removing the spares. Their outputs are left open.
 
 The clusters sit over the units whose registers a fix is likely to touch, at the centres of each unit's registers after global placement (k-means over the register places, with seeds spread along the unit's longer side, so that every run gives the same places).
 
@@ -770,8 +770,44 @@ The clusters sit over the units whose registers a fix is likely to touch, at the
      - 2
      - ``clk_core``, core reset
 
-No register of these units lies more than 200 um from the nearest cluster's centre, and the script stops the flow otherwise. In trial s1 the farthest lay 195.0 um away (a register of channel 11), and the other units' farthest registers 86 um (AXI slave) to 192 um (engine). A new net of 200 um carries about 35 fF and 0.4 kOhm by the flow's wire estimate. A change that needs a register farther from every cluster, or more gates than the clusters within reach hold, is made as a functional ECO with new cells instead.
+No register of these units lies more than 200 um from the nearest cluster's centre, and the script stops the flow otherwise. In trial s2 the farthest lay 195.0 um away (a register of channel 11), and the other units' farthest registers 86 um (AXI slave) to 192 um (engine). A new net of 200 um carries about 35 fF and 0.4 kOhm by the flow's wire estimate. The SRAM wrappers and the top level are outside the rule. The wrappers' read registers stand at the SRAM pins with about 1 ns of margin on the read path, so a change there leaves no room for a gate, and their farthest register lies 318 um from a cluster. The top level's registers lie within 135 um. A change that needs a register outside the rule or farther from every cluster, or more gates than the clusters within reach hold, is made as a functional ECO with new cells instead.
 
 The spare flip-flops take their unit's ungated root clock and its domain reset before the tree is built, so they are sinks of the clock tree and loads of the reset tree from the first layout, and the scan stitching takes them into the chains by location like any other register. D is tied low, so each holds 0 and shifts in test. A change that uses one connects D and Q only, and leaves the tree, the skew, the reset tree and the chains as signed off. The price is 102 clock sinks that toggle in every cycle and 102 flip-flops more in the chains.
 
-The spares add 2,448 cells and 26,465 um2 (2.5% of the cell area). The eight chains then hold 1,128 to 1,131 flip-flops, so a shift of the longest takes 45.2 us at 25 MHz.
+The spares add 2,652 cells and 28,316 um2 (2.7% of the derivative's cell area). The eight chains then hold 1,128 to 1,131 flip-flops, so a shift of the longest takes 45.2 us at 25 MHz.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change on the derivative's signed-off layout is made in the metal layers when its logic fits the spares within reach. Its RTL, model and testbench edits stand in ``eco/NAME`` as for a functional ECO, and ``eco/metal.sh`` synthesizes the patched RTL with the frozen settings and finds the difference with the cone copy of the Functional ECO section. ``eco/spare_map.py`` then maps the copied gates again with Yosys and ABC onto the spare kinds alone, places each one where its neighbours ask for it, and gives it the nearest free spare of its kind. A new register takes the nearest spare flip-flop of its clock and reset, a register whose clock gate was added by synthesis takes an enable multiplexer instead, and a net that the new loads would take past the fanout limit of 8 feeds them through a spare ``buf_4``. A clock gate of the new netlist that clocks exactly the registers of a gate in the layout takes that gate's name, since synthesis names a gate after its enable's net. Gates of the old cones that lose every load stay in place, because no cell may be removed.
+
+The reconnection (``eco/metal_edit.tcl``) frees each used spare from its tie cell, connects it, and removes the wires of every net whose pins changed. Those nets alone are then routed on Metal2 to Metal4 with every other wire held as it was (``eco/metal_route.tcl``), so Via4 and everything above it, the grid's Metal5 and TopMetal1 among them, stay as signed off. No cell is added, removed, moved or resized, fill and decaps included, and ``signoff/vdll12_enabled.toml`` freezes the base layers, the placement, the ports, pins and outline and the layers from Via4 up against the derivative's database.
+
+The change R26 (interface version 3) maps onto the spares of trial s1's placement as follows. Each channel's new ``update_enabled`` register takes a spare flip-flop with an enable multiplexer, 12 flip-flops and 12 ``mux2`` in the channel rows. ``dump_start`` gains those 12 loads through spare buffers. The engine's lookup of the write-back's channel enable and the gate on ``saturation`` take spares of the engine clusters and of the channel clusters nearest the enables, the loop indices' two clock gates take their new enable from spare gates, and the ID's version bit changes the cone of ``response_data[8]`` in the register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare kind
+     - used
+     - in the clusters used
+   * - ``sg13g2_sdfrbpq_1``
+     - 12
+     - 12 of 12 in six clusters (the bank's, one of the update control's and four channel clusters)
+   * - ``sg13g2_mux2_1``
+     - 13
+     - 13 of 34
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 8, 5, 7
+     - 20 of 136 together
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 5, 7, 2
+     - 14 of 85 together
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 5, 8, 2, 1
+     - 16 of 68 together
+   * - ``sg13g2_buf_4``
+     - 6
+     - 6 of 17
+
+The change cuts the data inputs of ``u_engine.saturation``, ``loop_again[0]``, ``loop_again[1]`` and ``u_regfile.response_data[8]`` and the enables of the two loop-index clock gates, and joins them to 69 spare gates and 12 spare flip-flops in 17 clusters. Every spare lies within 284 um of where its neighbours ask for it. 186 nets are routed again, and the tie nets of the 81 spares used are dropped. The 21 gates of the old cones stay in place without loads.

@@ -140,9 +140,6 @@ class SpareEco(Eco):
         queues = {record['q'] for record in self.registers.values() if 'q' in record}
         self.new_nets = (self.new_nets & (outputs | queues)) | set(internal.values())
 
-    def spare_domain(self, spare):
-        return 'ctrl' if self.spares[spare]['cluster'].startswith('slave') else 'core'
-
     def replace_net(self, old, new):
         self.new_nets.discard(old)
         for cell in self.new_cells.values():
@@ -166,56 +163,147 @@ class SpareEco(Eco):
             if cell['source'] == 'fanout':
                 cell['master'] = 'sg13g2_buf_4'
 
+    # spare clusters of the unit that a register belongs to
+    @staticmethod
+    def unit_label(cell):
+        match = re.match(r'u_channel_bank\.g_channel\[(\d+)\]\.', cell)
+        if match:
+            return f'channel{match.group(1)}'
+        for prefix, label in (('u_channel_bank.', 'bank'), ('u_engine.', 'engine'), ('u_regfile.', 'regfile'),
+                              ('u_mem_bist.', 'regfile'), ('u_axi_slave.', 'slave'), ('u_update_control.', 'update'),
+                              ('u_reset_control.', 'update')):
+            if cell.startswith(prefix):
+                return label
+        return None
+
+    def spare_domain(self, spare):
+        return 'ctrl' if self.spares[spare]['cluster'].startswith('slave') else 'core'
+
+    # root clock and the enables of the layout's clock gates between it and a register
+    def gated_root(self, source):
+        enables = []
+        while source.startswith('GATE:'):
+            gate = source[5:]
+            if gate.startswith('u_clock_divider.'):
+                return 'ctrl', enables
+            enables.append(self.layout.pins[gate]['GATE'][1])
+            net, driver = self.through_buffers(self.old, self.old.cells[gate][1]['CLK'])
+            if driver is None:
+                source = net
+            elif is_clock_gate(self.old.cells[driver[0]][0]):
+                source = f'GATE:{driver[0]}'
+            else:
+                source = f'CELL:{driver[0]}'
+        return ('core' if source == 'clk_core' else source), enables
+
     def attach(self):
-        free = {name: dict(record) for name, record in self.spares.items()}
-        self.assigned = {}
-        self.reach = {}
+        dbu = self.layout.dbu
+        limit = self.args.reach * dbu
         self.flops = {}
-        domains = {'clk_core': 'core_reset_n'}
+        self.reach = {}
+        resets = {'core': 'core_reset_n', 'ctrl': 'bus_reset_n'}
+
+        # new registers: enable multiplexers for the layout's gates above them, then a spare flip-flop each
         for cell in sorted(self.registers):
             record = self.registers[cell]
             if not record['new']:
                 continue
-            root = self.root(record['clock']) if record['clock'].startswith('GATE:') else record['clock']
+            key = 'register:' + cell
+            if key not in self.positions:
+                raise SystemExit(f'eco: new register {cell} reaches no copied cone; list the registers it feeds')
+            domain, enables = self.gated_root(record['clock'])
             reset, _ = self.through_buffers(self.new, record.get('reset') or '')
-            if root not in domains or reset != domains[root]:
-                raise SystemExit(f'eco: {cell} is clocked from {root} with reset {reset}, which no spare flip-flop has')
-            x, y = self.positions['register:' + cell]
+            if domain not in resets or reset != resets[domain]:
+                raise SystemExit(f'eco: {cell} has clock {domain} and reset {reset}, which no spare flip-flop has')
+            for enable in enables:
+                held = self.fresh('net')
+                self.new_nets.add(held)
+                name = self.fresh('gate')
+                self.new_cells[name] = {'master': 'sg13g2_mux2_1', 'source': f'enable of {cell}',
+                                        'pins': {'A0': record['q'], 'A1': record['d'], 'S': enable, 'X': held}}
+                self.positions[name] = self.positions[key]
+                record['d'] = held
+            x, y = self.positions[key]
+            own = self.unit_label(cell)
             best = None
-            for spare, spare_record in free.items():
+            for spare, spare_record in self.spares.items():
                 if spare in self.flops.values() or not spare_record['master'].startswith('sg13g2_sdfrbpq'):
                     continue
-                if self.layout.pins[spare]['CLK'][1] == 'NULL' or self.spare_domain(spare) != 'core':
+                if self.spare_domain(spare) != domain:
                     continue
                 sx, sy = spare_record['centre']
                 distance = abs(sx - x) + abs(sy - y)
-                if best is None or distance < best[0]:
-                    best = (distance, spare)
+                mine = spare_record['cluster'].rsplit('_', 1)[0] == own
+                rank = (not mine, distance)
+                if (mine or distance <= limit) and (best is None or rank < best[0]):
+                    best = (rank, spare)
             if best is None:
-                raise SystemExit(f'eco: no spare flip-flop left for {cell}')
-            self.flops[cell] = best[1]
-            self.reach['register:' + cell] = best[0] / self.layout.dbu
-            queue = self.layout.pins[best[1]]['Q'][1]
+                raise SystemExit(f'eco: no spare flip-flop of the {domain} domain within {self.args.reach:.0f} um of '
+                                 f'({x / dbu:.1f}, {y / dbu:.1f}) um for {cell}; make the change as a functional ECO')
+            spare = best[1]
+            self.flops[cell] = spare
+            self.reach[key] = best[0][1] / dbu
+            self.positions[key] = self.spares[spare]['centre']
+            queue = self.layout.pins[spare]['Q'][1]
             self.replace_net(record['q'], queue)
             record['q'] = queue
-        wanted = []
-        for name, cell in self.new_cells.items():
+
+        # gates: each at the mean of its neighbours as placed so far, then the nearest free spare of its
+        # kind, for a few rounds so that connected gates draw together
+        self.assigned = {}
+        for round in range(4):
+            if round:
+                self.settle()
+            wanted = []
+            for name, cell in self.new_cells.items():
+                x, y = self.positions[name]
+                for spare, record in self.spares.items():
+                    if record['master'] == cell['master']:
+                        sx, sy = record['centre']
+                        wanted.append((abs(sx - x) + abs(sy - y), name, spare))
+            wanted.sort()
+            self.assigned = {}
+            used = set()
+            for distance, name, spare in wanted:
+                if name in self.assigned or spare in used:
+                    continue
+                self.assigned[name] = spare
+                used.add(spare)
+            for name in self.new_cells:
+                if name not in self.assigned:
+                    raise SystemExit(f'eco: no spare {self.new_cells[name]["master"]} left for {name}')
+        self.settle()
+        for name, spare in self.assigned.items():
             x, y = self.positions[name]
-            for spare, record in free.items():
-                if record['master'] == cell['master']:
-                    sx, sy = record['centre']
-                    wanted.append((abs(sx - x) + abs(sy - y), name, spare))
-        wanted.sort()
-        used = set()
-        for distance, name, spare in wanted:
-            if name in self.assigned or spare in used:
-                continue
-            self.assigned[name] = spare
-            self.reach[name] = distance / self.layout.dbu
-            used.add(spare)
+            sx, sy = self.spares[spare]['centre']
+            self.reach[name] = (abs(sx - x) + abs(sy - y)) / dbu
+            if self.reach[name] > self.args.reach:
+                raise SystemExit(f'eco: the nearest free {self.new_cells[name]["master"]} lies {self.reach[name]:.0f} um '
+                                 f'from where {name} is wanted; make the change as a functional ECO')
+
+    # each gate's wanted place from its neighbours at their spare places
+    def settle(self):
+        where = {}
+        for name, spare in self.assigned.items():
+            where[name] = self.spares[spare]['centre']
+        members = {}
         for name, cell in self.new_cells.items():
-            if name not in self.assigned:
-                raise SystemExit(f'eco: no spare {cell["master"]} left for {name}')
+            for net in cell['pins'].values():
+                members.setdefault(net, []).append(name)
+        for name, cell in self.new_cells.items():
+            points = []
+            for pin, net in cell['pins'].items():
+                if net in self.layout.driver:
+                    points.append(self.layout.centre(self.layout.driver[net][0]))
+                for inst, _ in self.layout.loads.get(net, [])[:12]:
+                    points.append(self.layout.centre(inst))
+                points += [where[m] for m in members.get(net, []) if m != name and m in where]
+                for cell_name, record in self.registers.items():
+                    if record.get('d') == net or record.get('q') == net:
+                        points.append(self.positions['register:' + cell_name] if record['new']
+                                      else self.layout.centre(cell_name))
+            if points:
+                self.positions[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
     # gates of the old cones left without loads stay in place, since no cell may be removed
     def sweep(self):
@@ -251,13 +339,27 @@ class SpareEco(Eco):
 
         for net in sorted(self.new_nets, key=lambda n: int(n.rsplit('_', 1)[1])):
             emit(f'odb::dbNet_create $block {net}')
+
+        # every connection, with the pins that each net gains and loses
+        gained = {}
+        lost = {}
+
+        def connect(inst, pin, net, reference):
+            old = self.layout.pins.get(inst, {}).get(pin)
+            if old is not None and old[1] == net:
+                return
+            if old is not None:
+                lost.setdefault(old[1], set()).add((inst, pin))
+            gained.setdefault(net, set()).add((inst, pin))
+            emit(f'eco_connect {reference} {pin} {net_ref(net)}')
+
         emptied = set()
         for name, cell in sorted(self.new_cells.items(), key=lambda item: int(item[0].rsplit('_', 1)[1])):
             spare = self.assigned[name]
             emit(f'set inst [eco_inst {odb_name(spare)}]')
             emit('$inst setDoNotTouch 0')
             for pin, net in sorted(cell['pins'].items()):
-                emit(f'eco_connect $inst {pin} {net_ref(net)}')
+                connect(spare, pin, net, '$inst')
             emit('$inst setDoNotTouch 1')
             for pin, (direction, net) in self.layout.pins[spare].items():
                 if direction != 'OUTPUT':
@@ -267,31 +369,35 @@ class SpareEco(Eco):
             record = self.registers[cell]
             if record['new']:
                 spare = self.flops[cell]
-                emit(f'eco_connect [eco_inst {odb_name(spare)}] D {net_ref(record["d"])}')
+                connect(spare, 'D', record['d'], f'[eco_inst {odb_name(spare)}]')
                 emptied.add(self.layout.pins[spare]['D'][1])
-                self.touched.add(record['q'])
                 continue
-            old_net = self.layout.pins[cell]['D'][1]
-            if old_net == record['d']:
+            if self.layout.pins[cell]['D'][1] == record['d']:
                 self.unchanged.append(cell)
                 continue
-            emit(f'eco_connect [eco_inst {{{odb_name(cell)}}}] D {net_ref(record["d"])}')
-            self.touched.add(old_net)
+            connect(cell, 'D', record['d'], f'[eco_inst {{{odb_name(cell)}}}]')
         for gate, net in sorted(self.gates.items()):
-            old_net = self.layout.pins[gate]['GATE'][1]
-            if old_net == net:
-                continue
-            emit(f'eco_connect [eco_inst {{{odb_name(gate)}}}] GATE {net_ref(net)}')
-            self.touched.add(old_net)
-            self.touched.add(net)
+            connect(gate, 'GATE', net, f'[eco_inst {{{odb_name(gate)}}}]')
         for inst, pin, net in self.moves:
-            emit(f'eco_connect [eco_inst {{{odb_name(inst)}}}] {pin} {net_ref(net)}')
+            connect(inst, pin, net, f'[eco_inst {{{odb_name(inst)}}}]')
+
+        # a dropped tie net: its tie keeps no load, and dont_touch is lifted only to remove the net
         for net in sorted(emptied):
+            if gained.get(net):
+                raise SystemExit(f'eco: tie net {net} gains a load')
+            tie = self.layout.driver[net][0]
             emit(f'set net [eco_net {{{odb_name(net)}}}]')
             emit('if {[llength [$net getITerms]] > 1} { error "eco: [$net getName] still has loads" }')
+            emit(f'set tie [eco_inst {odb_name(tie)}]')
+            emit('$tie setDoNotTouch 0')
             emit('lappend ::eco_emptied [$net getName]')
             emit('odb::dbNet_destroy $net')
+            emit('$tie setDoNotTouch 1')
+
+        # nets whose pins change, the new ones among them
+        self.touched = {net for net in set(gained) | set(lost) if gained.get(net, set()) != lost.get(net, set())}
         rerouted = sorted((self.touched | self.new_nets) - emptied)
+        self.emptied_count = len(emptied)
         for net in rerouted:
             emit(f'lappend ::eco_rerouted {{{odb_name(net)}}}')
         with open(self.args.tcl, 'w') as handle:
@@ -299,6 +405,13 @@ class SpareEco(Eco):
         with open(self.args.nets_out, 'w') as handle:
             for net in rerouted:
                 handle.write(plain(net) + '\n')
+        endpoints = [f'{plain(spare)}/D' for spare in self.flops.values()]
+        endpoints += [f'{plain(cell)}/D' for cell, record in self.registers.items()
+                      if not record['new'] and cell not in self.unchanged]
+        endpoints += [f'{plain(gate)}/GATE' for gate, net in self.gates.items() if self.layout.pins[gate]['GATE'][1] != net]
+        with open(self.args.endpoints_out, 'w') as handle:
+            for pin in sorted(endpoints):
+                handle.write(pin + '\n')
 
         by_kind = {}
         for cell in self.new_cells.values():
@@ -313,6 +426,8 @@ class SpareEco(Eco):
             for cell in sorted(self.flops):
                 handle.write(f'  {cell}  {self.flops[cell]}  {self.reach["register:" + cell]:.1f}\n')
             moved = [g for g, n in self.gates.items() if self.layout.pins[g]['GATE'][1] != n]
+            spared = [c for c in self.new_cells.values() if c['source'].startswith('enable of')]
+            handle.write(f'enable multiplexers for new registers: {len(spared)}\n')
             handle.write(f'clock gates with a new enable: {len(moved)}\n')
             for gate in sorted(moved):
                 handle.write(f'  {plain(gate)}\n')
@@ -340,9 +455,12 @@ def main():
     parser.add_argument('--registers', required=True, help='existing registers whose cones change')
     parser.add_argument('--chains', required=True, help='scan chain order of the layout')
     parser.add_argument('--liberty', required=True, help='Liberty of the spare kinds, for the mapping')
+    parser.add_argument('--reach', type=float, default=400.0,
+                        help='largest distance in um from a spare to where its neighbours want it')
     parser.add_argument('--prefix', required=True)
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--nets-out', required=True, help='nets to route again, one a line')
+    parser.add_argument('--endpoints-out', required=True, help='register and clock gate pins that the change feeds')
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
     forbidden = set()

@@ -45,6 +45,7 @@ set ::decap_target_pf 1490
 
 # spare cells, none in the base
 set ::spare_units {}
+set ::spare_outside {}
 
 # a derivative's own plan replaces the settings above
 if {[info exists ::env(BLOCK_SETUP)] && $::env(BLOCK_SETUP) ne ""} {

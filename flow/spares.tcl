@@ -4,6 +4,7 @@
 # a tie cell each, gates and ties are dont_touch. The flip-flops are left free, since the tree builder
 # stops at a dont_touch sink: they take their domain's clock and reset now, join the scan chains by
 # location, and keep D tied low until a change uses them.
+# global_connect skips dont_touch cells, so the supplies are joined before the cells are marked.
 
 source flow/setup.tcl
 set block [ord::get_db_block]
@@ -83,6 +84,8 @@ set cluster_file [open $::env(RESULTS_DIR)/spare_clusters.txt w]
 set centres {}
 set created 0
 set area 0.0
+set spare_insts {}
+set untouchable {}
 foreach {label prefixes count domain} $::spare_units {
     set points [spare_registers $prefixes]
     if {[llength $points] < $count} {
@@ -119,6 +122,7 @@ foreach {label prefixes count domain} $::spare_units {
             set y [expr {min(max($y, [microns [$core yMin]]), [microns [$core yMax]] - $row_height)}]
             $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
             $inst setPlacementStatus PLACED
+            lappend spare_insts $inst
             lset offsets $row [expr {[lindex $offsets $row] + [microns [$master getWidth]] + 1.0}]
             set row [expr {($row + 1) % 4}]
             set area [expr {$area + [master_area $master]}]
@@ -128,11 +132,12 @@ foreach {label prefixes count domain} $::spare_units {
             $tie setLocation [ord::microns_to_dbu [expr {$x + [microns [$master getWidth]]}]] \
                 [ord::microns_to_dbu $y]
             $tie setPlacementStatus PLACED
+            lappend spare_insts $tie
             set area [expr {$area + [master_area $tie_master]}]
             incr created
             set low [spare_net ${name}_low]
             [$tie findITerm L_LO] connect $low
-            $tie setDoNotTouch 1
+            lappend untouchable $tie
 
             if {$kind eq "flop"} {
                 [$inst findITerm D] connect $low
@@ -146,12 +151,25 @@ foreach {label prefixes count domain} $::spare_units {
                     $iterm connect $low
                 }
             }
-            $inst setDoNotTouch 1
+            lappend untouchable $inst
         }
         incr index
     }
 }
 close $cluster_file
+
+# supplies, then the marks
+global_connect
+foreach inst $spare_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "spares: [$inst getName] has [[$iterm getMTerm] getName] on no net"
+        }
+    }
+}
+foreach inst $untouchable {
+    $inst setDoNotTouch 1
+}
 
 # reach from every register of the listed units to its nearest cluster
 set reach 0.0
@@ -172,6 +190,19 @@ foreach {label prefixes count domain} $::spare_units {
         set reach $unit_reach
         set farthest $label
     }
+}
+foreach {label prefixes} $::spare_outside {
+    set unit_reach 0.0
+    foreach point [spare_registers $prefixes] {
+        lassign $point x y
+        set nearest inf
+        foreach centre $centres {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+        }
+        set unit_reach [expr {max($unit_reach, $nearest)}]
+    }
+    puts [format "spares: %s reach %.1f um, outside the rule" $label $unit_reach]
 }
 puts [format "spares: %d clusters, %d cells, %.0f um2, farthest register %.1f um from a cluster (%s)" \
     [llength $centres] $created $area $reach $farthest]

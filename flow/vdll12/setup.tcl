@@ -29,7 +29,13 @@ lappend ::spare_units update {u_update_control. u_reset_control.} 2 core
 set ::spare_gates {
     sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1
     sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_nand3_1 1 sg13g2_nor3_1 1 sg13g2_a22oi_1 1
-    sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 2 sg13g2_buf_4 1
+    sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 2 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 1
 }
 set ::spare_flops 2
 set ::spare_reach 200.0
+
+# units whose registers the reach rule leaves out, for the log
+# A change at an SRAM's read registers, whose margin leaves no room for a gate, is a functional ECO.
+set ::spare_outside {
+    srams {u_sat_ram. u_gain0_ram. u_gain1_ram. u_filt_ram. u_corr_ram.} top {saturation_relay load}
+}

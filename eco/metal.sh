@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# usage: eco/metal.sh NAME START THREADS VARIANT
+# Metal-only ECO NAME on the finished flow variant START (its 6_final.odb), into the flow variant VARIANT:
+# patched copy, synthesis with the frozen settings, the difference mapped onto the layout's spare cells,
+# the changed nets routed with every other wire held, then the flow's final report and GDS.
+set -euo pipefail
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+cd "$root"
+name=${1:?usage: eco/metal.sh NAME START THREADS VARIANT}
+start=${2:?usage: eco/metal.sh NAME START THREADS VARIANT}
+threads=${3:?usage: eco/metal.sh NAME START THREADS VARIANT}
+variant=${4:?usage: eco/metal.sh NAME START THREADS VARIANT}
+flow=build/flow
+start_results=$flow/results/ihp-sg13g2/vdll/$start
+results=$flow/results/ihp-sg13g2/vdll/$variant
+logs=$flow/logs/ihp-sg13g2/vdll/$variant
+reports=$flow/reports/ihp-sg13g2/vdll/$variant
+work=build/eco/$variant
+copy=build/eco/$name/source
+liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+fail() {
+  echo "ECO FAIL: $*"
+  exit 1
+}
+
+[ -s "$start_results/6_final.odb" ] || fail "no finished database in $start_results"
+bash eco/apply.sh "$name"
+
+# the stage is run again only when one of its inputs changes
+stamp=$( (cat "$copy"/rtl/*.sv eco/metal.sh eco/spare_map.py eco/cone_copy.py eco/netlist.py eco/prove_matches.py \
+  eco/dump.tcl eco/metal_edit.tcl eco/metal_timing.tcl eco/metal_route.tcl "eco/$name/registers.txt" flow/config.mk flow/vdll12/config.mk; \
+  sha256sum < "$start_results/6_final.odb"; echo "$threads") | sha256sum | cut -c1-16)
+if [ -f "$work/stage.stamp" ] && [ "$(cat "$work/stage.stamp")" = "$stamp" ] && [ -s "$results/6_final.gds" ]; then
+  echo "eco: $results is up to date"
+  exit 0
+fi
+rm -f "$work/stage.stamp"
+
+# synthesis of the patched RTL with the frozen settings
+for kind in results logs reports objects; do
+  rm -rf "$flow/$kind/ihp-sg13g2/vdll/$variant"
+done
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$copy/design.json")
+make --no-print-directory orfs-synth FLOW_VARIANT="$variant" NUM_CORES="$threads" VERILOG_FILES="$files"
+[ -s "$results/1_2_yosys.v" ] || fail "no synthesized netlist for $variant"
+
+# the difference on spare cells
+rm -rf "$work"
+mkdir -p "$work" "$reports" "$logs"
+DUMP_ODB=$start_results/6_final.odb DUMP_OUT=$work/start.tsv openroad -no_init -exit eco/dump.tcl > "$work/dump.log" 2>&1 \
+  || fail "the start database could not be read, see $work/dump.log"
+python3 eco/spare_map.py --old "$start_results/1_2_yosys.v" --new "$results/1_2_yosys.v" --dump "$work/start.tsv" \
+  --registers "eco/$name/registers.txt" --chains "$start_results/scan_chains.txt" --liberty "$liberty" \
+  --prefix "eco_$name" --tcl "$work/edits.tcl" --nets-out "$work/nets.txt" --endpoints-out "$work/endpoints.txt" \
+  --report "$reports/eco_spares.txt"
+
+# reconnection, then routing of the changed nets alone
+METAL_START=$start_results/6_final.odb METAL_EDITS=$work/edits.tcl METAL_NETS=$work/nets.txt \
+  METAL_PATCHED=$work/patched.odb openroad -no_init -exit eco/metal_edit.tcl > "$logs/6_0_metal_edit.log" 2>&1 \
+  || fail "the reconnection failed, see $logs/6_0_metal_edit.log"
+
+# the change's endpoints on the placement estimate before routing: setup with the flow's margin, hold
+for corner in slow fast; do
+  margin=$([ "$corner" = slow ] && echo 0.2 || echo 0.0)
+  FLOW_SCAN_PATHS=1 METAL_CORNER=$corner METAL_MARGIN=$margin METAL_ODB=$work/patched.odb \
+    METAL_ENDPOINTS=$work/endpoints.txt FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} openroad -no_init -exit eco/metal_timing.tcl \
+    > "$logs/6_0_metal_timing_$corner.log" 2>&1 || fail "the change misses timing, see $logs/6_0_metal_timing_$corner.log"
+done
+
+METAL_ODB=$work/patched.odb METAL_NETS=$work/nets.txt METAL_OUT=$work/route METAL_THREADS=$threads \
+  METAL_MAX_LAYER=Metal4 openroad -no_init -exit eco/metal_route.tcl > "$logs/6_0_metal_route.log" 2>&1 \
+  || fail "the routing of the changed nets failed, see $logs/6_0_metal_route.log"
+[ -s "$work/route/6_1_fill.odb" ] || fail "eco/metal_route.tcl wrote no 6_1_fill.odb"
+
+# the flow's final report and GDS on the new database
+mkdir -p "$flow/objects/ihp-sg13g2/vdll/$variant"
+cp -a "$flow/objects/ihp-sg13g2/vdll/$start/." "$flow/objects/ihp-sg13g2/vdll/$variant/"
+for file in 3_place.odb 3_place.sdc 5_route.sdc clock_period.txt scan_chains.txt; do
+  cp -a "$start_results/$file" "$results/"
+done
+cp "$work/route/6_1_fill.odb" "$results/6_1_fill.odb"
+cp "$start_results/6_1_fill.sdc" "$results/6_1_fill.sdc"
+make --no-print-directory orfs-do-6_final.sdc orfs-do-6_report FLOW_VARIANT="$variant" NUM_CORES="$threads"
+if grep -E "RCX-0114|ODB-0395|\[ERROR" "$logs/6_report.log"; then
+  fail "the final report of $variant found an open net or an error, see $logs/6_report.log"
+fi
+make --no-print-directory orfs-do-gds FLOW_VARIANT="$variant" NUM_CORES="$threads"
+[ -s "$results/6_final.gds" ] || fail "no GDS for $variant"
+echo "$stamp" > "$work/stage.stamp"
