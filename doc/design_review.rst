@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, the power review of release 1.1 found R23, the review of the saturation status change request of release 1.3, started before its RTL, found R24 to R33, and the review of the 12-channel derivative's plan, before its first routing, found R34 to R40. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, the power review of release 1.1 found R23, the review of the saturation status change request of release 1.3, started before its RTL, found R24 to R33, the review of the 12-channel derivative's plan, before its first routing, found R34 to R40, and the review of the derivative's spare plan, the change R26 and its mapping onto the spares, on the first placement with spares, found R41 to R49. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,48 @@ The plan was reviewed against the requirements before any design work, by workin
      - low
      - The figures are corrected.
      - none (text)
+   * - R41
+     - The spare gates and tie cells are on no supply net. ``flow/spares.tcl`` marks them dont_touch as it creates them, and the ``global_connect`` at the end of ``flow/scan_stitch.tcl`` skips dont_touch cells. On the derivative's database after global routing (trial s1's flow, ``5_1_grt.odb``) 2,346 of the 2,448 spare cells, every gate and every tie, have VDD and VSS on no net, and only the 102 flip-flops are connected. Sign-off's layout check requires every supply pin on a net of its kind.
+     - high
+     - ``flow/spares.tcl`` runs ``global_connect`` before it marks the gates and tie cells, and stops the flow when a spare has a supply pin on no net. Trial s1 was stopped, and trial s2 has all 5,304 supply pins of its spares on their nets.
+     - the placement of the derivative in CI; sign-off's grid and LVS checks on the derivative
+   * - R42
+     - The reconnection stops at the first tie net that it drops. ``edits.tcl`` destroys each emptied tie net while its tie cell is still dont_touch, and OpenROAD refuses with ODB-0370 (``Attempt to disconnect term L_LO of dont_touch instance spare_bank_0_a21oi_1_1_tie``) when the R26 edits are sourced on trial s1's placement. The ties keep dont_touch through routing, so ``eco/metal_edit.tcl`` fails in the same way on a finished database.
+     - high
+     - ``eco/spare_map.py`` writes each dropped tie net as lifting the tie's dont_touch, removing the net and marking the tie again.
+     - ``eco/tests/test_spare_map.py``; the reconnection step of ``eco/metal.sh``
+   * - R43
+     - A new register behind a clock gate that the layout already has is mapped onto an ungated spare flip-flop without the gate's enable. The cone copy gives it the source ``GATE:`` with no enable to add, because the functional ECO joins it to a leaf of that gate. ``eco/spare_map.py`` takes the root clock instead and connects D straight to the data. A two-register test netlist with a second register under an existing gate (enable ``en``) mapped with exit 0 to ``eco_connect spare D d2``, so the register loads in every cycle. This is the case of a new bit added to a gated register group in a channel or in the engine.
+     - high
+     - For a new register under a clock gate of the layout, the mapping adds a spare ``mux2`` held by the enable of that gate and of every gate above it.
+     - ``eco/tests/test_spare_map.py``
+   * - R44
+     - ``eco/spare_map.py`` has no reach limit, so a change that needs a far register or gate does not fail. It takes the nearest free spare at any distance, and a test layout whose only spare flip-flop lay 2,957 um away mapped with exit 0. The R26 map on trial s1 already puts 4 flip-flops (up to 235.5 um) and 9 gates (up to 283.9 um) more than 200 um from where their neighbours ask for them, and 67 of its 186 rerouted nets span more than 200 um (up to 631 um). The plan's 200 um rule is checked only once, on cluster centres at build time. A new register whose output reaches no copied cone stops the script with a Python ``KeyError``.
+     - medium
+     - The mapping fails, naming the cell, the distance and the functional ECO as the way to make the change, when a spare lies more than 400 um (twice the plan's reach) from where its neighbours want it. A new register is first given a spare flip-flop of its own unit's clusters, which lie within 200 um of the unit's registers. A new register that feeds nothing copied gets its own message.
+     - ``eco/tests/test_spare_map.py``
+   * - R45
+     - The mapping ignores timing and wire length. In the R26 map the write-back's channel lookup and the gate on ``saturation`` became a chain of five ``_1`` gates between the engine clusters and the channel clusters, and each new flip-flop and its enable multiplexer were given spares independently (channel 6's ``update_enabled`` at (826, 682) um, its multiplexer at (1,278, 573) um). On trial s1's database after global routing with the edits applied (propagated clocks, placement estimate, slow corner), the setup slack into ``u_engine.saturation`` fell from 3.899 to 0.861 ns and into ``u_regfile.response_data[8]`` from 1.578 to 0.924 ns, with input slews up to 1.55 ns. Extraction and sign-off's 5% OCV come on top, and the metal-only stage can add no repair cell.
+     - medium
+     - A new register takes a spare flip-flop of its own unit, and the gates are given spares in four rounds, each round placing a gate at the mean of its neighbours' spares. ``eco/metal.sh`` times the change's endpoints on the reconnected database before routing (setup at least 0.2 ns at the slow corner, hold at least 0 at the fast one) and fails otherwise. Sign-off times the routed layout at every corner.
+     - the timing step of ``eco/metal.sh``; sign-off timing of ``signoff/vdll12_enabled.toml`` at every corner
+   * - R46
+     - The slave cluster's two spare flip-flops can never be used. ``eco/spare_map.py`` accepts only ``clk_core`` with the core reset and skips every spare of the slave cluster. A new register on ``clk_ctrl`` with the bus reset is refused with ``clocked from clk_core with reset bus_reset_n, which no spare flip-flop has``, which also names the wrong clock.
+     - medium
+     - A register whose clock comes from the divider's gate and whose reset is the bus reset maps onto the slave cluster's flip-flops, and the message names the clock and reset that no spare has.
+     - ``eco/tests/test_spare_map.py``
+   * - R47
+     - The spare mix holds no antenna diode and no hold delay cell, while the metal-only stage fails on any antenna violation and cannot add a cell. Release 1.3's ECO routing left 4 gate pins over the antenna ratio among 525 rerouted nets and needed 13 diodes for 1,189 nets (run release-6b), and R26 reroutes 186 nets into ``_1`` gate inputs, 67 of them longer than 200 um. A change that drives an SRAM input from a register needs up to 0.41 ns of hold delay at the fast corner, which a ``buf_4`` does not give.
+     - medium
+     - Each cluster also holds one ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_antennanp``, each with its own tie cell.
+     - sign-off's antenna check and fast-corner hold on ``signoff/vdll12_enabled.toml``
+   * - R48
+     - The reach rule covers only the listed units. The SRAM wrappers' 239 registers are outside it, and on trial s1 84 of them lie more than 200 um from every cluster, up to 311 um (``u_gain0_ram.read_data[30]``), among them 55 of ``u_filt_ram``'s 64 read registers. The top level (12 registers, within 164 um) and the clock divider are also outside the rule. Every spare flip-flop has the core or bus reset, so a new register without a reset cannot map, and the plan does not say so.
+     - low
+     - The specification names the SRAM wrappers and the top level as outside the rule, with the functional ECO for a change there, and says that a register added by a metal-only change has a reset. ``flow/spares.tcl`` logs their reach (318 um and 135 um on trial s2).
+     - none (text); the spare script's log
+   * - R49
+     - 46 of the 186 nets in the R26 reroute list keep exactly the pins they had, among them the 16 loop-index D nets, the inputs of the old cones' gates that stay in place, and nets taken from the layout. Their wires are destroyed and routed again for no change, which adds routing and antenna risk and raises ``nets_rerouted``.
+     - low
+     - ``eco/spare_map.py`` lists a net only when the pins it gains differ from those it loses.
+     - ``eco/tests/test_spare_map.py``
