@@ -209,7 +209,7 @@ class SpareEco(Eco):
             if not record['new']:
                 continue
             key = 'register:' + cell
-            if key not in self.positions:
+            if 'q' not in record:
                 raise SystemExit(f'eco: new register {cell} reaches no copied cone; list the registers it feeds')
             domain, enables = self.gated_root(record['clock'])
             reset, _ = self.through_buffers(self.new, record.get('reset') or '')
@@ -223,7 +223,11 @@ class SpareEco(Eco):
                                         'pins': {'A0': record['q'], 'A1': record['d'], 'S': enable, 'X': held}}
                 self.positions[name] = self.positions[key]
                 record['d'] = held
-            x, y = self.positions[key]
+            # A spare flip-flop must lie within reach of one of the layout cells that the register's data or
+            # output reaches through at most one new gate. Among those, its own unit's clusters come first.
+            anchors = self.register_anchors(record)
+            if not anchors:
+                anchors = [self.positions[key]]
             own = self.unit_label(cell)
             best = None
             for spare, spare_record in self.spares.items():
@@ -232,14 +236,14 @@ class SpareEco(Eco):
                 if self.spare_domain(spare) != domain:
                     continue
                 sx, sy = spare_record['centre']
-                distance = abs(sx - x) + abs(sy - y)
+                distance = min(abs(sx - x) + abs(sy - y) for x, y in anchors)
                 mine = spare_record['cluster'].rsplit('_', 1)[0] == own
                 rank = (not mine, distance)
-                if (mine or distance <= limit) and (best is None or rank < best[0]):
+                if distance <= limit and (best is None or rank < best[0]):
                     best = (rank, spare)
             if best is None:
                 raise SystemExit(f'eco: no spare flip-flop of the {domain} domain within {self.args.reach:.0f} um of '
-                                 f'({x / dbu:.1f}, {y / dbu:.1f}) um for {cell}; make the change as a functional ECO')
+                                 f'the cells that {cell} connects with; make the change as a functional ECO')
             spare = best[1]
             self.flops[cell] = spare
             self.reach[key] = best[0][1] / dbu
@@ -280,6 +284,20 @@ class SpareEco(Eco):
             if self.reach[name] > self.args.reach:
                 raise SystemExit(f'eco: the nearest free {self.new_cells[name]["master"]} lies {self.reach[name]:.0f} um '
                                  f'from where {name} is wanted; make the change as a functional ECO')
+
+    # layout cells on the nets of a new register's data and output, and on those of the new gates beside them
+    def register_anchors(self, record):
+        nets = {record['d'], record['q']}
+        for cell in self.new_cells.values():
+            if record['d'] in cell['pins'].values() or record['q'] in cell['pins'].values():
+                nets.update(cell['pins'].values())
+        anchors = []
+        for net in nets:
+            if net in self.layout.driver:
+                anchors.append(self.layout.centre(self.layout.driver[net][0]))
+            for inst, _ in self.layout.loads.get(net, [])[:12]:
+                anchors.append(self.layout.centre(inst))
+        return anchors
 
     # each gate's wanted place from its neighbours at their spare places
     def settle(self):
