@@ -30,7 +30,8 @@ bash eco/apply.sh "$name"
 
 # the stage is run again only when one of its inputs changes
 stamp=$( (cat "$copy"/rtl/*.sv eco/metal.sh eco/spare_map.py eco/cone_copy.py eco/netlist.py eco/prove_matches.py \
-  eco/dump.tcl eco/metal_edit.tcl eco/metal_timing.tcl eco/metal_route.tcl "eco/$name/registers.txt" flow/config.mk flow/vdll12/config.mk; \
+  eco/dump.tcl eco/metal_edit.tcl eco/metal_timing.tcl eco/metal_route.tcl eco/metal_neighbours.py eco/metal_except.py \
+  "eco/$name/registers.txt" flow/config.mk flow/vdll12/config.mk; \
   sha256sum < "$start_results/6_final.odb"; echo "$threads") | sha256sum | cut -c1-16)
 if [ -f "$work/stage.stamp" ] && [ "$(cat "$work/stage.stamp")" = "$stamp" ] && [ -s "$results/6_final.gds" ]; then
   echo "eco: $results is up to date"
@@ -56,23 +57,46 @@ python3 eco/spare_map.py --old "$start_results/1_2_yosys.v" --new "$results/1_2_
   --prefix "eco_$name" --tcl "$work/edits.tcl" --nets-out "$work/nets.txt" --endpoints-out "$work/endpoints.txt" \
   --report "$reports/eco_spares.txt"
 
-# reconnection, then routing of the changed nets alone
-METAL_START=$start_results/6_final.odb METAL_EDITS=$work/edits.tcl METAL_NETS=$work/nets.txt \
-  METAL_PATCHED=$work/patched.odb openroad -no_init -exit eco/metal_edit.tcl > "$logs/6_0_metal_edit.log" 2>&1 \
-  || fail "the reconnection failed, see $logs/6_0_metal_edit.log"
+# reconnection, the change's timing before routing, then the changed nets routed alone
+# Where a held net blocks a changed one (a wire over a spare's pin, say), that net is laid out again in the
+# next round, as long as it has no wiring on Metal5.
+neighbours=$work/neighbours.txt
+: > "$neighbours"
+for round in 1 2 3 4; do
+  METAL_START=$start_results/6_final.odb METAL_EDITS=$work/edits.tcl METAL_NETS=$work/nets.txt \
+    METAL_NEIGHBOURS=$neighbours METAL_ROUTED=$work/routed.txt METAL_UPPER=$work/upper.txt METAL_PATCHED=$work/patched.odb \
+    openroad -no_init -exit eco/metal_edit.tcl > "$logs/6_0_metal_edit_$round.log" 2>&1 \
+    || fail "the reconnection failed, see $logs/6_0_metal_edit_$round.log"
 
-# the change's endpoints on the placement estimate before routing: setup with the flow's margin, hold
-for corner in slow fast; do
-  margin=$([ "$corner" = slow ] && echo 0.2 || echo 0.0)
-  FLOW_SCAN_PATHS=1 METAL_CORNER=$corner METAL_MARGIN=$margin METAL_ODB=$work/patched.odb \
-    METAL_ENDPOINTS=$work/endpoints.txt FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} openroad -no_init -exit eco/metal_timing.tcl \
-    > "$logs/6_0_metal_timing_$corner.log" 2>&1 || fail "the change misses timing, see $logs/6_0_metal_timing_$corner.log"
+  if [ "$round" = 1 ]; then
+    # the changed nets that lose wiring on Metal5 are exactly the sign-off configuration's frozen exceptions
+    python3 eco/metal_except.py "$work/upper.txt" "signoff/$variant.toml" \
+      || fail "the [frozen] exceptions of signoff/$variant.toml are not the nets in $work/upper.txt"
+
+    for corner in slow fast; do
+      margin=$([ "$corner" = slow ] && echo 0.2 || echo 0.0)
+      FLOW_SCAN_PATHS=1 METAL_CORNER=$corner METAL_MARGIN=$margin METAL_ODB=$work/patched.odb \
+        METAL_ENDPOINTS=$work/endpoints.txt FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} openroad -no_init -exit \
+        eco/metal_timing.tcl > "$logs/6_0_metal_timing_$corner.log" 2>&1 \
+        || fail "the change misses timing, see $logs/6_0_metal_timing_$corner.log"
+    done
+  fi
+
+  rm -rf "$work/route"
+  if METAL_ODB=$work/patched.odb METAL_NETS=$work/routed.txt METAL_OUT=$work/route METAL_THREADS=$threads \
+    METAL_MAX_LAYER=Metal4 DETAILED_ROUTE_END_ITERATION=8 openroad -no_init -exit eco/metal_route.tcl \
+    > "$logs/6_0_metal_route_$round.log" 2>&1; then
+    break
+  fi
+  grep -q "routing violations remain" "$logs/6_0_metal_route_$round.log" \
+    || fail "the routing of the changed nets failed, see $logs/6_0_metal_route_$round.log"
+  [ "$round" != 4 ] || fail "violations remain after four rounds, see $logs/6_0_metal_route_$round.log"
+  python3 eco/metal_neighbours.py "$work/route/metal_route_drc.rpt" "$work/nets.txt" "$neighbours" \
+    || fail "the violations are not against held nets, see $work/route/metal_route_drc.rpt"
 done
-
-METAL_ODB=$work/patched.odb METAL_NETS=$work/nets.txt METAL_OUT=$work/route METAL_THREADS=$threads \
-  METAL_MAX_LAYER=Metal4 openroad -no_init -exit eco/metal_route.tcl > "$logs/6_0_metal_route.log" 2>&1 \
-  || fail "the routing of the changed nets failed, see $logs/6_0_metal_route.log"
 [ -s "$work/route/6_1_fill.odb" ] || fail "eco/metal_route.tcl wrote no 6_1_fill.odb"
+
+wc -l < "$neighbours" | xargs echo "eco: held nets laid out again:"
 
 # the flow's final report and GDS on the new database
 mkdir -p "$flow/objects/ihp-sg13g2/vdll/$variant"

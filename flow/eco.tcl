@@ -98,6 +98,37 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/setup.tcl
 source flow/clock_trim.tcl
 source flow/clock_balance.tcl
+
+# far clock sinks
+# The tree builder clusters sinks by place, so an outlying register of a gated branch can share a leaf with
+# sinks 500 um away (g_channel[5]'s carrier_carry on trial s2, 175 ps of clock-pin slew at the typical
+# corner). Each sink farther than the plan's leaf reach from its driver gets a buffer of its own beside it.
+if {$::clock_leaf_reach > 0} {
+    set far 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
+            ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $::clock_leaf_reach} {
+                continue
+            }
+            incr far
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/CLK] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_clock_reach_$far -net_name eco_clock_reach_net_$far
+        }
+    }
+    puts "eco: $far clock sinks beyond $::clock_leaf_reach um of their leaf driver buffered"
+}
 balance_clock_skew 0.55
 
 # slew at macro inputs

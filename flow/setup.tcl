@@ -38,6 +38,9 @@ set ::clock_trim_rounds 80
 set ::clock_trim_shared 0
 set ::trunk_repeaters 1
 
+# largest distance from a leaf clock buffer to its sink after routing, in um, none in the base
+set ::clock_leaf_reach 0
+
 # decoupling capacitance, in pF
 # One clock cycle draws about P / (f V) = 179 pC at 29.5 mW, 137.5 MHz and 1.2 V. To hold the droop from
 # that charge under 10% of the supply with no help from the idle logic, the block carries 1.49 nF.

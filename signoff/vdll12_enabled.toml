@@ -13,7 +13,9 @@ gds = "build/flow/results/ihp-sg13g2/vdll/$variant/6_final.gds"
 start = "build/flow/results/ihp-sg13g2/vdll/vdll12_eco/6_final.odb"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "version 3 is the derivative's signed-off layout with spare cells reconnected in Metal1 to Metal4 and their vias, so the base layers, the placement and every wire from Via4 up stay as they are"
+# the changed nets whose old routes reached Metal5, laid out again below it (eco/metal.sh checks this list)
+except = ["channel_read_data[8]", "u_channel_bank.g_channel[4].enabled"]
+reason = "version 3 is the derivative's signed-off layout with spare cells reconnected in Metal1 to Metal4 and their vias, so the base layers, the placement and every wire from Via4 up stay as they are, but for the two changed nets whose old routes reached Metal5"
 
 # the change's own size, from the reconnection's list of nets to route again
 [[goal]]

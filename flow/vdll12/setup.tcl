@@ -11,6 +11,10 @@ set ::die_area {0 0 1830.24 1315.44}
 set ::clock_trim_rounds 1000
 set ::trunk_repeaters 0
 
+# The post-route repair buffers a clock sink farther than this from its leaf driver. At 400 um of the flow's
+# clock wire a leaf carries 1.0 kOhm and 58 fF before its pins.
+set ::clock_leaf_reach 400
+
 # decoupling capacitance for the power budget of 32.7 mW
 set ::decap_target_pf 1650
 
