@@ -30,7 +30,7 @@ bash eco/apply.sh "$name"
 
 # the stage is run again only when one of its inputs changes
 stamp=$( (cat "$copy"/rtl/*.sv eco/metal.sh eco/spare_map.py eco/cone_copy.py eco/netlist.py eco/prove_matches.py \
-  eco/dump.tcl eco/metal_edit.tcl eco/metal_timing.tcl eco/metal_route.tcl eco/metal_neighbours.py eco/metal_except.py \
+  eco/dump.tcl eco/metal_edit.tcl eco/metal_timing.tcl eco/metal_route.tcl eco/metal_neighbours.py eco/metal_except.py eco/metal_diodes.py \
   "eco/$name/registers.txt" flow/config.mk flow/vdll12/config.mk; \
   sha256sum < "$start_results/6_final.odb"; echo "$threads") | sha256sum | cut -c1-16)
 if [ -f "$work/stage.stamp" ] && [ "$(cat "$work/stage.stamp")" = "$stamp" ] && [ -s "$results/6_final.gds" ]; then
@@ -61,10 +61,12 @@ python3 eco/spare_map.py --old "$start_results/1_2_yosys.v" --new "$results/1_2_
 # Where a held net blocks a changed one (a wire over a spare's pin, say), that net is laid out again in the
 # next round, as long as it has no wiring on Metal5.
 neighbours=$work/neighbours.txt
+diodes=$work/diodes.tcl
 : > "$neighbours"
-for round in 1 2 3 4; do
+: > "$diodes"
+for round in 1 2 3 4 5; do
   METAL_START=$start_results/6_final.odb METAL_EDITS=$work/edits.tcl METAL_NETS=$work/nets.txt \
-    METAL_NEIGHBOURS=$neighbours METAL_ROUTED=$work/routed.txt METAL_UPPER=$work/upper.txt METAL_PATCHED=$work/patched.odb \
+    METAL_NEIGHBOURS=$neighbours METAL_DIODES=$diodes METAL_ROUTED=$work/routed.txt METAL_UPPER=$work/upper.txt METAL_PATCHED=$work/patched.odb \
     openroad -no_init -exit eco/metal_edit.tcl > "$logs/6_0_metal_edit_$round.log" 2>&1 \
     || fail "the reconnection failed, see $logs/6_0_metal_edit_$round.log"
 
@@ -88,11 +90,16 @@ for round in 1 2 3 4; do
     > "$logs/6_0_metal_route_$round.log" 2>&1; then
     break
   fi
-  grep -q "routing violations remain" "$logs/6_0_metal_route_$round.log" \
-    || fail "the routing of the changed nets failed, see $logs/6_0_metal_route_$round.log"
-  [ "$round" != 4 ] || fail "violations remain after four rounds, see $logs/6_0_metal_route_$round.log"
-  python3 eco/metal_neighbours.py "$work/route/metal_route_drc.rpt" "$work/nets.txt" "$neighbours" \
-    || fail "the violations are not against held nets, see $work/route/metal_route_drc.rpt"
+  [ "$round" != 5 ] || fail "violations remain after five rounds, see $logs/6_0_metal_route_$round.log"
+  if grep -q "break an antenna rule" "$logs/6_0_metal_route_$round.log"; then
+    python3 eco/metal_diodes.py "$work/route/metal_antenna.rpt" "$work/start.tsv" "$work/edits.tcl" "$diodes" \
+      || fail "no spare diode for the antenna violations, see $work/route/metal_antenna.rpt"
+  elif grep -q "routing violations remain" "$logs/6_0_metal_route_$round.log"; then
+    python3 eco/metal_neighbours.py "$work/route/metal_route_drc.rpt" "$work/nets.txt" "$neighbours" \
+      || fail "the violations are not against held nets, see $work/route/metal_route_drc.rpt"
+  else
+    fail "the routing of the changed nets failed, see $logs/6_0_metal_route_$round.log"
+  fi
 done
 [ -s "$work/route/6_1_fill.odb" ] || fail "eco/metal_route.tcl wrote no 6_1_fill.odb"
 

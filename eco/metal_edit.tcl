@@ -4,6 +4,12 @@ set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 source $::env(METAL_EDITS)
 
+# spare diodes for the nets that an earlier round left over an antenna ratio
+set ::eco_diodes {}
+if {[info exists ::env(METAL_DIODES)] && [file size $::env(METAL_DIODES)] > 0} {
+    source $::env(METAL_DIODES)
+}
+
 # the listed nets lose their wires, for the router to lay them out again
 set listed {}
 set channel [open $::env(METAL_NETS)]
@@ -86,6 +92,7 @@ close $channel
 if {[llength [$block getInsts]] != $cells_before} {
     error "eco: the edits changed the cell count from $cells_before to [llength [$block getInsts]]"
 }
+puts "eco: [llength $::eco_diodes] spare diodes attached"
 puts "eco: [llength $::eco_rerouted] changed nets and [llength $neighbours] held nets to route, $stripped of them had wires,\
     [llength $::eco_emptied] tie nets dropped"
 write_db $::env(METAL_PATCHED)

@@ -16,12 +16,18 @@ set changed {}
 set channel [open $::env(METAL_NETS)]
 foreach line [split [read $channel] \n] {
     set name [string trim $line]
-    if {$name eq "" || [info exists listed($name)]} {
+    if {$name eq ""} {
         continue
     }
     set net [$design_block findNet $name]
     if {$net eq "NULL"} {
-        puts "metal: $name is not in the design, skipped"
+        set net [$design_block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "metal: $name is not in the design"
+    }
+    set name [$net getName]
+    if {[info exists listed($name)]} {
         continue
     }
     if {[$net isSpecial]} {
@@ -152,6 +158,10 @@ puts "metal: $held wired nets held"
 set_thread_count $threads
 set_routing_layers -signal $min_layer-$max_layer
 global_route -verbose
+
+# antennas
+# No diode can be added, so a long new wire into a spare's gate is broken by a jumper to the layer above.
+repair_antennas -jumper_only -iterations 5
 
 set route_args {}
 foreach {variable flag} {
