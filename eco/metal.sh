@@ -58,15 +58,17 @@ python3 eco/spare_map.py --old "$start_results/1_2_yosys.v" --new "$results/1_2_
   --report "$reports/eco_spares.txt"
 
 # reconnection, the change's timing before routing, then the changed nets routed alone
-# Where a held net blocks a changed one (a wire over a spare's pin, say), that net is laid out again in the
-# next round, as long as it has no wiring on Metal5.
+# Held nets with wiring within 0.5 um of a used spare's pin are laid out again from the first round, as long
+# as they have no wiring on Metal5. Where a held net still blocks a changed one, that net is laid out again
+# in the next round; where a changed net breaks an antenna rule, the free spare diode nearest to each of its
+# violating gates joins it in the next round.
 neighbours=$work/neighbours.txt
 diodes=$work/diodes.tcl
 : > "$neighbours"
 : > "$diodes"
 for round in 1 2 3 4 5; do
   METAL_START=$start_results/6_final.odb METAL_EDITS=$work/edits.tcl METAL_NETS=$work/nets.txt \
-    METAL_NEIGHBOURS=$neighbours METAL_DIODES=$diodes METAL_ROUTED=$work/routed.txt METAL_UPPER=$work/upper.txt METAL_PATCHED=$work/patched.odb \
+    METAL_CLEARANCE=0.5 METAL_NEIGHBOURS=$neighbours METAL_DIODES=$diodes METAL_ROUTED=$work/routed.txt METAL_UPPER=$work/upper.txt METAL_PATCHED=$work/patched.odb \
     openroad -no_init -exit eco/metal_edit.tcl > "$logs/6_0_metal_edit_$round.log" 2>&1 \
     || fail "the reconnection failed, see $logs/6_0_metal_edit_$round.log"
 
@@ -90,12 +92,15 @@ for round in 1 2 3 4 5; do
     > "$logs/6_0_metal_route_$round.log" 2>&1; then
     break
   fi
+  # each round's reports are kept for the record
+  mkdir -p "$work/round_$round"
+  cp -f "$work"/route/*.rpt "$work/round_$round/" 2>/dev/null || true
   [ "$round" != 5 ] || fail "violations remain after five rounds, see $logs/6_0_metal_route_$round.log"
   if grep -q "break an antenna rule" "$logs/6_0_metal_route_$round.log"; then
     python3 eco/metal_diodes.py "$work/route/metal_antenna.rpt" "$work/start.tsv" "$work/edits.tcl" "$diodes" \
       || fail "no spare diode for the antenna violations, see $work/route/metal_antenna.rpt"
   elif grep -q "routing violations remain" "$logs/6_0_metal_route_$round.log"; then
-    python3 eco/metal_neighbours.py "$work/route/metal_route_drc.rpt" "$work/nets.txt" "$neighbours" \
+    python3 eco/metal_neighbours.py "$work/route/metal_route_drc.rpt" "$work/routed.txt" "$neighbours" \
       || fail "the violations are not against held nets, see $work/route/metal_route_drc.rpt"
   else
     fail "the routing of the changed nets failed, see $logs/6_0_metal_route_$round.log"
@@ -103,7 +108,8 @@ for round in 1 2 3 4 5; do
 done
 [ -s "$work/route/6_1_fill.odb" ] || fail "eco/metal_route.tcl wrote no 6_1_fill.odb"
 
-wc -l < "$neighbours" | xargs echo "eco: held nets laid out again:"
+wc -l < "$neighbours" | xargs echo "eco: held nets laid out again after the first round:"
+wc -l < "$work/routed.txt" | xargs echo "eco: nets routed in the last round, changed and held:"
 
 # the flow's final report and GDS on the new database
 mkdir -p "$flow/objects/ihp-sg13g2/vdll/$variant"

@@ -3,6 +3,8 @@ OpenROAD Tcl appended to the change's diode edits."""
 import argparse
 import re
 
+SHARE = 20.0
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -40,28 +42,38 @@ def main():
     if not violations:
         raise SystemExit('metal: the antenna report names no net')
 
+    # one diode for each violating gate, the free one nearest to that gate, since a diode protects a gate
+    # only through the layers that join them; gates of one net within SHARE um of a chosen diode share it
     lines = []
     for net, pins in sorted(violations.items()):
-        if not free:
-            raise SystemExit(f'metal: no spare diode left for {net}; make the change as a functional ECO')
-        points = [places[pin] for pin in pins if pin in places]
-        x = sum(p[0] for p in points) / len(points)
-        y = sum(p[1] for p in points) / len(points)
-        diode = min(free, key=lambda name: abs(places[name][0] - x) + abs(places[name][1] - y))
-        free.remove(diode)
-        reference = net.replace('[', '\\[').replace(']', '\\]')
-        lines += [f'set diode [eco_inst {diode}]',
-                  f'set tie [eco_inst {diode}_tie]',
-                  'set low [[$diode findITerm A] getNet]',
-                  '$diode setDoNotTouch 0',
-                  '$tie setDoNotTouch 0',
-                  f'eco_connect $diode A [eco_net {{{reference}}}]',
-                  'odb::dbNet_destroy $low',
-                  '$diode setDoNotTouch 1',
-                  '$tie setDoNotTouch 1',
-                  f'lappend ::eco_diodes {{{diode} {net}}}']
-        distance = (abs(places[diode][0] - x) + abs(places[diode][1] - y)) / dbu
-        print(f'metal: {diode} on {net}, {distance:.1f} um from its gates')
+        chosen = []
+        for pin in sorted(pins):
+            if pin not in places:
+                raise SystemExit(f'metal: {pin} of {net} is not in the start database')
+            x, y = places[pin]
+            near = [name for name in chosen
+                    if abs(places[name][0] - x) + abs(places[name][1] - y) <= SHARE * dbu]
+            if near:
+                print(f'metal: {pin} on {net} shares {near[0]}')
+                continue
+            if not free:
+                raise SystemExit(f'metal: no spare diode left for {pin} on {net}; make the change as a functional ECO')
+            diode = min(free, key=lambda name: abs(places[name][0] - x) + abs(places[name][1] - y))
+            free.remove(diode)
+            chosen.append(diode)
+            reference = net.replace('[', '\\[').replace(']', '\\]')
+            lines += [f'set diode [eco_inst {diode}]',
+                      f'set tie [eco_inst {diode}_tie]',
+                      'set low [[$diode findITerm A] getNet]',
+                      '$diode setDoNotTouch 0',
+                      '$tie setDoNotTouch 0',
+                      f'eco_connect $diode A [eco_net {{{reference}}}]',
+                      'odb::dbNet_destroy $low',
+                      '$diode setDoNotTouch 1',
+                      '$tie setDoNotTouch 1',
+                      f'lappend ::eco_diodes {{{diode} {net}}}']
+            distance = (abs(places[diode][0] - x) + abs(places[diode][1] - y)) / dbu
+            print(f'metal: {diode} on {net}, {distance:.1f} um from {pin}')
     with open(args.diodes, 'a') as handle:
         handle.write('\n'.join(lines) + '\n')
 

@@ -53,6 +53,92 @@ proc upper_wiring {wire} {
     return 0
 }
 
+# held nets over a spare's new pins
+# A spare's inputs were tied and its output free, so the flow's router laid other nets over its pins. A wire on
+# Metal1 or Metal2, or a Via1, within METAL_CLEARANCE um of a pin that the change joins to a net blocks the
+# pin's access from above: such a net is laid out again from the first round, unless it reaches Metal5.
+proc pin_windows {names margin} {
+    set block [ord::get_db_block]
+    set windows {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        foreach iterm [$net getITerms] {
+            if {![string match spare_* [[$iterm getInst] getName]]} {
+                continue
+            }
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                lappend windows [list [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
+                    [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}]]
+            }
+        }
+    }
+    return $windows
+}
+
+proc blocks_pins {wire windows} {
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                if {[[$via getBottomLayer] getRoutingLevel] > 1} {
+                    continue
+                }
+            } elseif {[[$shape getTechLayer] getRoutingLevel] > 2} {
+                continue
+            }
+            set x1 [$shape xMin]
+            set y1 [$shape yMin]
+            set x2 [$shape xMax]
+            set y2 [$shape yMax]
+            foreach window $windows {
+                lassign $window u1 v1 u2 v2
+                if {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set clearance [expr {[info exists ::env(METAL_CLEARANCE)] ? $::env(METAL_CLEARANCE) : 0}]
+set over_pins {}
+set kept_over_pins 0
+if {$clearance > 0} {
+    set windows [pin_windows $::eco_rerouted [expr {round($clearance * [$block getDbUnitsPerMicron])}]]
+    set skip {}
+    foreach name [concat $::eco_rerouted $neighbours] {
+        dict set skip [string map {\\ {}} $name] 1
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [string map {\\ {}} [$net getName]]]} {
+            continue
+        }
+        if {[blocks_pins [$net getWire] $windows]} {
+            if {[upper_wiring [$net getWire]]} {
+                incr kept_over_pins
+            } else {
+                lappend over_pins [$net getName]
+            }
+        }
+    }
+    puts "eco: [llength $windows] spare pin shapes joined, [llength $over_pins] held nets over them laid out again,\
+        $kept_over_pins kept for their Metal5 wiring"
+    set neighbours [concat $neighbours $over_pins]
+}
+
 set stripped 0
 set routed {}
 set upper {}

@@ -6,7 +6,7 @@ import re
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('report', help="the router's violation report of the last round")
-    parser.add_argument('changed', help='nets whose pins change, one a line')
+    parser.add_argument("changed", help="nets laid out again in the last round, one a line")
     parser.add_argument('neighbours', help='held nets laid out again so far, one a line; extended in place')
     args = parser.parse_args()
     changed = {line.strip() for line in open(args.changed) if line.strip()}

@@ -34,6 +34,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# the mapping on the derivative's routed layout lists 140 changed nets and drops 81 tie nets, and the first
+# round lays out again 111 held nets over the used spares' pins: 332 nets, with 68 more for diodes and held
+# nets of later rounds
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
