@@ -108,8 +108,14 @@ for round in 1 2 3 4 5; do
 done
 [ -s "$work/route/6_1_fill.odb" ] || fail "eco/metal_route.tcl wrote no 6_1_fill.odb"
 
-wc -l < "$neighbours" | xargs echo "eco: held nets laid out again after the first round:"
-wc -l < "$work/routed.txt" | xargs echo "eco: nets routed in the last round, changed and held:"
+# the change's own count of nets whose wiring changes: the nets routed in the last round and the tie nets
+# that lost their wire
+routed_count=$(grep -c . "$work/routed.txt")
+emptied_count=$(sed -n 's/.* \([0-9]*\) tie nets emptied$/\1/p' "$logs/6_0_metal_edit_$round.log")
+[ -n "$emptied_count" ] || fail "no count of emptied tie nets in $logs/6_0_metal_edit_$round.log"
+echo "eco: held nets laid out again after the first round: $(grep -c . "$neighbours" || true)"
+echo "eco: nets with new wiring: $routed_count routed in round $round and $emptied_count emptied tie nets, $((routed_count + emptied_count)) in all" \
+  | tee "$reports/eco_size.txt"
 
 # the flow's final report and GDS on the new database
 mkdir -p "$flow/objects/ihp-sg13g2/vdll/$variant"

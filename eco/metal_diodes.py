@@ -31,14 +31,19 @@ def main():
 
     violations = {}
     net = None
+    pin = None
     for line in open(args.report):
         match = re.match(r'\s*Net:\s+(\S+)', line)
         if match:
             net = match.group(1).replace('\\', '')
             continue
         match = re.match(r'\s*Pin:\s+(\S+)/(\S+)', line)
-        if match and net is not None:
-            violations.setdefault(net, set()).add(match.group(1).replace('\\', ''))
+        if match:
+            pin = match.group(1).replace('\\', '')
+            continue
+        # the report gives every gate of a violating net; only the gates with a violated ratio take a diode
+        if 'VIOLATED' in line and net is not None and pin is not None:
+            violations.setdefault(net, set()).add(pin)
     if not violations:
         raise SystemExit('metal: the antenna report names no net')
 
@@ -62,15 +67,14 @@ def main():
             free.remove(diode)
             chosen.append(diode)
             reference = net.replace('[', '\\[').replace(']', '\\]')
+            # the diode's tie net keeps its tie cell alone and loses its wire, as for a used spare
             lines += [f'set diode [eco_inst {diode}]',
-                      f'set tie [eco_inst {diode}_tie]',
                       'set low [[$diode findITerm A] getNet]',
                       '$diode setDoNotTouch 0',
-                      '$tie setDoNotTouch 0',
                       f'eco_connect $diode A [eco_net {{{reference}}}]',
-                      'odb::dbNet_destroy $low',
+                      'if {[$low getWire] ne "NULL"} { odb::dbWire_destroy [$low getWire] }',
+                      'lappend ::eco_emptied [$low getName]',
                       '$diode setDoNotTouch 1',
-                      '$tie setDoNotTouch 1',
                       f'lappend ::eco_diodes {{{diode} {net}}}']
             distance = (abs(places[diode][0] - x) + abs(places[diode][1] - y)) / dbu
             print(f'metal: {diode} on {net}, {distance:.1f} um from {pin}')

@@ -180,5 +180,5 @@ if {[llength [$block getInsts]] != $cells_before} {
 }
 puts "eco: [llength $::eco_diodes] spare diodes attached"
 puts "eco: [llength $::eco_rerouted] changed nets and [llength $neighbours] held nets to route, $stripped of them had wires,\
-    [llength $::eco_emptied] tie nets dropped"
+    [llength $::eco_emptied] tie nets emptied"
 write_db $::env(METAL_PATCHED)

@@ -399,18 +399,15 @@ class SpareEco(Eco):
         for inst, pin, net in self.moves:
             connect(inst, pin, net, f'[eco_inst {{{odb_name(inst)}}}]')
 
-        # a dropped tie net: its tie keeps no load, and dont_touch is lifted only to remove the net
+        # an emptied tie net: it keeps its tie cell as its only pin, so that the tie cell stays in the netlist
+        # as in the layout, and loses its wire to the freed pin
         for net in sorted(emptied):
             if gained.get(net):
                 raise SystemExit(f'eco: tie net {net} gains a load')
-            tie = self.layout.driver[net][0]
             emit(f'set net [eco_net {{{odb_name(net)}}}]')
             emit('if {[llength [$net getITerms]] > 1} { error "eco: [$net getName] still has loads" }')
-            emit(f'set tie [eco_inst {odb_name(tie)}]')
-            emit('$tie setDoNotTouch 0')
             emit('lappend ::eco_emptied [$net getName]')
-            emit('odb::dbNet_destroy $net')
-            emit('$tie setDoNotTouch 1')
+            emit('if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }')
 
         # nets whose pins change, the new ones among them
         self.touched = {net for net in set(gained) | set(lost) if gained.get(net, set()) != lost.get(net, set())}
@@ -460,7 +457,7 @@ class SpareEco(Eco):
             for inst in sorted(self.unloaded):
                 handle.write(f'  {plain(inst)}\n')
             handle.write(f'nets taken from the layout by function, each proved by SAT: {len(self.matches)}\n')
-            handle.write(f'spare tie nets dropped: {len(emptied)}\n')
+            handle.write(f'spare tie nets emptied, each left on its tie cell alone: {len(emptied)}\n')
             handle.write(f'nets to route again: {len(rerouted)}\n')
         print(open(self.args.report).read())
 

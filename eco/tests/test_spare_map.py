@@ -288,17 +288,18 @@ def check_spare(edits, spare):
 
 
 def check_ties(edits, spares):
-    destroyed = [index for index, line in enumerate(edits) if line == 'odb::dbNet_destroy $net']
+    # an emptied tie net keeps its tie cell as its only pin and loses its wire; no net or cell is destroyed
+    assert not any('dbNet_destroy' in line or 'dbInst_destroy' in line for line in edits)
+    emptied = [index for index, line in enumerate(edits)
+               if line == 'if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }']
     nets = []
-    for index in destroyed:
+    for index in emptied:
         start = max(i for i in range(index) if edits[i].startswith('set net '))
         net = re.fullmatch(r'set net \[eco_net \{(\w+)\}\]', edits[start]).group(1)
-        block = edits[start:index + 2]
+        block = edits[start:index + 1]
         assert net.endswith('_low')
-        tie = net[:-len('_low')] + '_tie'
-        assert block.index(f'set tie [eco_inst {tie}]') < block.index('$tie setDoNotTouch 0') \
-            < block.index('odb::dbNet_destroy $net')
-        assert block[-1] == '$tie setDoNotTouch 1'
+        assert block[1] == 'if {[llength [$net getITerms]] > 1} { error "eco: [$net getName] still has loads" }'
+        assert block[2] == 'lappend ::eco_emptied [$net getName]'
         nets.append(net)
     assert sorted(nets) == sorted(spare + '_low' for spare in spares)
 
@@ -329,7 +330,7 @@ def test_and_term_on_spare_gate(tmp_path):
     assert register_input(outcome.edits, BUSY) == pins['X']
 
     check_ties(outcome.edits, ['spare_engine_0_and2_1_0'])
-    assert 'spare tie nets dropped: 1' in outcome.report
+    assert 'spare tie nets emptied, each left on its tie cell alone: 1' in outcome.report
     assert outcome.endpoints == [BUSY + '/D']
 
 
