@@ -284,6 +284,57 @@ class SpareEco(Eco):
             if self.reach[name] > self.args.reach:
                 raise SystemExit(f'eco: the nearest free {self.new_cells[name]["master"]} lies {self.reach[name]:.0f} um '
                                  f'from where {name} is wanted; make the change as a functional ECO')
+        self.nearest_copies()
+
+    # A new gate's input takes, among the layout net of its signal and the nets that the layout's buffers
+    # copy it onto, the one with a pin nearest to the gate's spare, as long as that net stays within the
+    # fanout limit: a weak driver then does not drive a long new branch that a buffer nearer by can take.
+    def nearest_copies(self):
+        layout = self.layout
+        gained = {}
+        for name, spare in self.assigned.items():
+            for pin, net in self.new_cells[name]['pins'].items():
+                if self._is_input(self.new_cells[name]['master'], pin) and net not in self.new_nets:
+                    gained[net] = gained.get(net, 0) + 1
+        self.copies_taken = []
+        for name, spare in sorted(self.assigned.items()):
+            cell = self.new_cells[name]
+            sx, sy = self.spares[spare]['centre']
+            for pin, net in sorted(cell['pins'].items()):
+                if not self._is_input(cell['master'], pin) or net in self.new_nets or net not in layout.driver:
+                    continue
+                if layout.nets.get(net, {}).get('type') != 'SIGNAL':
+                    continue
+
+                def reach(candidate):
+                    points = [layout.centre(inst) for inst, _ in layout.loads.get(candidate, [])]
+                    if candidate in layout.driver:
+                        points.append(layout.centre(layout.driver[candidate][0]))
+                    return min(abs(sx - x) + abs(sy - y) for x, y in points)
+
+                copies = []
+                queue = [net]
+                while queue:
+                    current = queue.pop()
+                    for inst, load_pin in layout.loads.get(current, []):
+                        if load_pin == 'A' and re.match(r'sg13g2_buf_\d+$', layout.insts[inst]['master']) \
+                                and not SPARE.match(inst):
+                            output = layout.pins[inst]['X'][1]
+                            if output is not None and output not in copies:
+                                copies.append(output)
+                                queue.append(output)
+                best = (reach(net), net)
+                for copy in copies:
+                    if len(layout.loads.get(copy, [])) + gained.get(copy, 0) + 1 > TREE_LIMIT:
+                        continue
+                    if reach(copy) < best[0]:
+                        best = (reach(copy), copy)
+                if best[1] != net:
+                    cell['pins'][pin] = best[1]
+                    gained[net] -= 1
+                    gained[best[1]] = gained.get(best[1], 0) + 1
+                    self.copies_taken.append((spare, pin, net, best[1], reach(net) / layout.dbu,
+                                              best[0] / layout.dbu))
 
     # layout cells on the nets of a new register's data and output, and on those of the new gates beside them
     def register_anchors(self, record):
@@ -453,6 +504,9 @@ class SpareEco(Eco):
             handle.write('spare  kind  distance from the place its neighbours ask for (um)\n')
             for name in sorted(self.new_cells, key=lambda n: int(n.rsplit('_', 1)[1])):
                 handle.write(f'  {self.assigned[name]}  {self.new_cells[name]["master"]}  {self.reach[name]:.1f}\n')
+            handle.write(f'inputs moved to a buffered copy of their net nearer to the spare: {len(self.copies_taken)}\n')
+            for spare, pin, net, copy, before, after in self.copies_taken:
+                handle.write(f'  {pin} of {spare}: {plain(net)} ({before:.1f} um) to {plain(copy)} ({after:.1f} um)\n')
             handle.write(f'gates of the old cones left without loads, kept in place: {len(self.unloaded)}\n')
             for inst in sorted(self.unloaded):
                 handle.write(f'  {plain(inst)}\n')

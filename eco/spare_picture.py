@@ -13,6 +13,7 @@ def main():
     parser.add_argument('report', help="eco/spare_map.py's report of the change")
     parser.add_argument('units', help="images_units.txt of the layout, for the die and the SRAMs")
     parser.add_argument('out', help='folder for images_units.txt')
+    parser.add_argument('--diodes', help="the stage's diode edits (diodes.tcl), whose spare diodes count as used")
     args = parser.parse_args()
     used = set()
     for line in open(args.report):
@@ -23,6 +24,8 @@ def main():
             used.add(fields[1])
     if not used:
         raise SystemExit('spares: the report names no spare cell')
+    if args.diodes:
+        used |= set(re.findall(r'eco_inst (spare_\w+)\]', open(args.diodes).read()))
     counts = {'other': 0, 'bus': 0, 'mapper': 0}
     lines = []
     for line in open(args.dump):

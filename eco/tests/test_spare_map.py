@@ -227,10 +227,11 @@ def layout(design, spares):
     return '\n'.join(lines) + '\n', chains
 
 
-def run_spare_map(folder, new, spares, registers, reach=None):
+def run_spare_map(folder, new, spares, registers, reach=None, base=None):
     folder.mkdir(exist_ok=True)
-    dump, chains = layout(base_design(), spares)
-    files = {'old.v': verilog(base_design()), 'new.v': verilog(new), 'start.tsv': dump,
+    base = base or base_design()
+    dump, chains = layout(base, spares)
+    files = {'old.v': verilog(base), 'new.v': verilog(new), 'start.tsv': dump,
              'registers.txt': ''.join(line + '\n' for line in registers), 'scan_chains.txt': chains}
     for name, text in files.items():
         (folder / name).write_text(text)
@@ -474,3 +475,28 @@ def test_new_register_feeding_nothing_copied(tmp_path):
     assert 'Traceback' not in outcome.message
     assert outcome.message.strip() == ('eco: new register u_engine.tick_seen$_DFF_PN0_ reaches no copied cone; '
                                        'list the registers it feeds')
+
+
+# a new gate's input takes the layout's buffered copy of its signal where a pin of the copy lies nearer to
+# the spare than any pin of the signal's own net, and keeps the own net otherwise
+@pytest.mark.parametrize('place, taken', [((118, 14), True), ((10, 30), False)])
+def test_input_takes_nearer_buffered_copy(tmp_path, place, taken):
+    base = base_design()
+    base['place_enabled_copy'] = ('sg13g2_buf_4', {'A': 'u_engine.enabled', 'X': 'u_engine.enabled_copy'}, (62, 7))
+    base['place_enabled_load'] = ('sg13g2_inv_1', {'A': 'u_engine.enabled_copy', 'Y': 'u_engine.enabled_load'}, place)
+    new = dict(base)
+    and_term(new)
+    outcome = run_spare_map(tmp_path, new, BASE_SPARES, [BUSY], base=base)
+    assert outcome.status == 0, outcome.message
+
+    pins = check_spare(outcome.edits, 'spare_engine_0_and2_1_0')
+    inputs = sorted([pins['A'], pins['B']])
+    moved = section(outcome.report, 'inputs moved to a buffered copy of their net nearer to the spare')
+    if taken:
+        assert inputs == ['u_engine.busy$_DFF_PN0__D', 'u_engine.enabled_copy']
+        assert len(moved) == 1 and moved[0].startswith('B of spare_engine_0_and2_1_0: u_engine.enabled (')
+        assert 'u_engine.enabled_copy' in outcome.nets and 'u_engine.enabled' not in outcome.nets
+    else:
+        assert inputs == ['u_engine.busy$_DFF_PN0__D', 'u_engine.enabled']
+        assert moved == []
+        assert 'u_engine.enabled_copy' not in outcome.nets
