@@ -76,7 +76,9 @@ enabled-test: enabled-source
 	python3 -m pytest -q build/eco/enabled/source/tests
 	bash build/eco/enabled/source/tests/enabled_mutants.sh build/eco/enabled/mutants
 
-eco-enabled: vdll12-eco
+# It starts from the derivative's repaired layout (make vdll12-eco), which it does not make again: the
+# post-route repair has no check of its own inputs and would run again in full.
+eco-enabled:
 	bash eco/metal.sh enabled vdll12_eco 4 vdll12_enabled
 
 # sign-off judges release 1.2's repaired layout, release 1.3's, the 12-channel derivative's and its
