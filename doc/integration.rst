@@ -85,6 +85,15 @@ The port budgets, drivers and loads, resets, scan and BIST rules of the sections
 
 The 25 south pins sit together at the west end of their window (x = 804.96 to 828.00 um), where the pin placer put them beside their registers, so the chip's test access logic reaches them from the south-west.
 
+Version 3 of the derivative
+---------------------------
+
+Release 1.5 builds ``vdll12`` again with 2,652 spare cells in 51 clusters (specification, 12-channel derivative, Spare cells) and then makes the change R26 on that layout in Metal1 to Metal4 and their vias alone: version 3, whose ``ID`` reads 0x5644030C. Only which saturating write-backs count changes: a write-back counts towards ``SATURATION_COUNT`` and ``SATURATED`` when it belongs to no channel, or when its channel was enabled (``ENABLE`` set and ``PRN`` in 1 to 32) in the configuration taken at the tick that started the update (interface, Counted write-backs in version 3). Every register, field, reset value and timing of version 2 stays, and so do the ports, pins, pin order, outline, placement, supply pins and the grid, which sign-off checks against the derivative's database.
+
+Software reads the version from ``ID[15:8]``. A driver that accepts 2 must accept 3, and it may then leave a disabled channel's words as they are, since that channel's write-backs no longer count; on version 2 it must give a disabled channel consistent words or read the count as including it. A configuration written while an update runs changes the count from the next tick's update on, never the running one's.
+
+The layout of version 3 and its views are not yet signed off as a release; its figures and the differences of its LEF and Liberty models from version 2's will stand here once they are.
+
 Hand-off views
 --------------
 

@@ -781,33 +781,38 @@ Metal-only change
 
 A change on the derivative's signed-off layout is made in the metal layers when its logic fits the spares within reach. Its RTL, model and testbench edits stand in ``eco/NAME`` as for a functional ECO, and ``eco/metal.sh`` synthesizes the patched RTL with the frozen settings and finds the difference with the cone copy of the Functional ECO section. ``eco/spare_map.py`` then maps the copied gates again with Yosys and ABC onto the spare kinds alone, places each one where its neighbours ask for it, and gives it the nearest free spare of its kind. A new register takes the nearest spare flip-flop of its clock and reset, a register whose clock gate was added by synthesis takes an enable multiplexer instead, and a net that the new loads would take past the fanout limit of 8 feeds them through a spare ``buf_4``. A clock gate of the new netlist that clocks exactly the registers of a gate in the layout takes that gate's name, since synthesis names a gate after its enable's net. Gates of the old cones that lose every load stay in place, because no cell may be removed.
 
-The reconnection (``eco/metal_edit.tcl``) frees each used spare from its tie cell, connects it, and removes the wires of every net whose pins changed. Those nets alone are then routed on Metal2 to Metal4 with every other wire held as it was (``eco/metal_route.tcl``), so Via4 and everything above it, the grid's Metal5 and TopMetal1 among them, stay as signed off. No cell is added, removed, moved or resized, fill and decaps included, and ``signoff/vdll12_enabled.toml`` freezes the base layers, the placement, the ports, pins and outline and the layers from Via4 up against the derivative's database.
+The reconnection (``eco/metal_edit.tcl``) frees each used spare from its tie cell, connects it, and removes the wires of every net whose pins changed. A tie net that loses its spare keeps its tie cell as its only pin and loses its wire, so that no cell leaves the netlist. Those nets alone are then routed on Metal2 to Metal4 with every other wire held as it was (``eco/metal_route.tcl``), so Via4 and everything above it, the grid's Metal5 and TopMetal1 among them, stay as signed off. No cell is added, removed, moved or resized, fill and decaps included, and ``signoff/vdll12_enabled.toml`` freezes the base layers, the placement, the ports, pins and outline and the layers from Via4 up against the derivative's database.
 
-The change R26 (interface version 3) maps onto the spares of trial s1's placement as follows. Each channel's new ``update_enabled`` register takes a spare flip-flop with an enable multiplexer, 12 flip-flops and 12 ``mux2`` in the channel rows. ``dump_start`` gains those 12 loads through spare buffers. The engine's lookup of the write-back's channel enable and the gate on ``saturation`` take spares of the engine clusters and of the channel clusters nearest the enables, the loop indices' two clock gates take their new enable from spare gates, and the ID's version bit changes the cone of ``response_data[8]`` in the register file.
+The flow's router laid other nets over the spares' pins, since a spare's inputs were tied by short wires and its output was open. A held wire on Metal1 or Metal2, or a Via1, within 0.5 um of a pin that the change joins blocks that pin's access, so the net that owns it is laid out again with the change from the first round, unless it reaches Metal5. A held net that the router still reports against a changed one is laid out again in a further round. A changed net longer than a gate's antenna ratio allows cannot be lifted to a higher layer, since Metal4 is the change's top layer, so the free spare diode nearest to each violating gate joins that net in the next round. A new gate's input takes, among its signal's net and the copies that the layout's buffers make of it, the net with a pin nearest to its spare, so that a weak driver does not drive a long new branch.
+
+The change R26 (interface version 3) maps onto the spares of the derivative's repaired layout (run release-9's ``vdll12_eco``) as follows. Each channel's new ``update_enabled`` register takes a spare flip-flop of its clock and reset, 12 flip-flops in 12 channel clusters; channel 4's register takes a flip-flop of a channel 8 cluster, which lies nearer to the cells that it connects with. Their enables are mapped into the spare gates with the rest of the change, so no enable multiplexer is added. The engine's lookup of the write-back's channel enable and the gate on ``saturation`` take spares of the engine clusters and of the channel clusters nearest the enables, the loop indices' two clock gates take their new enable from spare gates, and the ID's version bit changes the cone of ``response_data[8]`` in the register file.
 
 .. list-table::
    :header-rows: 1
 
    * - spare kind
      - used
-     - in the clusters used
+     - in the 25 clusters used
    * - ``sg13g2_sdfrbpq_1``
      - 12
-     - 12 of 12 in six clusters (the bank's, one of the update control's and four channel clusters)
+     - 12 of 24 in the 12 clusters whose flip-flops are used
    * - ``sg13g2_mux2_1``
      - 13
-     - 13 of 34
+     - 13 of 50
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
      - 8, 5, 7
-     - 20 of 136 together
+     - 20 of 200 together
    * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
      - 5, 7, 2
-     - 14 of 85 together
+     - 14 of 125 together
    * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
      - 5, 8, 2, 1
-     - 16 of 68 together
+     - 16 of 100 together
    * - ``sg13g2_buf_4``
      - 6
-     - 6 of 17
+     - 6 of 25
+   * - ``sg13g2_antennanp``
+     - 5
+     - 5 of 51, for the antenna ratios of 5 changed nets
 
-The change cuts the data inputs of ``u_engine.saturation``, ``loop_again[0]``, ``loop_again[1]`` and ``u_regfile.response_data[8]`` and the enables of the two loop-index clock gates, and joins them to 69 spare gates and 12 spare flip-flops in 17 clusters. Every spare lies within 284 um of where its neighbours ask for it. 186 nets are routed again, and the tie nets of the 81 spares used are dropped. The 21 gates of the old cones stay in place without loads.
+The change cuts the data inputs of ``u_engine.saturation``, ``loop_again[0]``, ``loop_again[1]`` and ``u_regfile.response_data[8]`` and the enables of the two loop-index clock gates, and joins them to 69 spare gates and 12 spare flip-flops. Every spare gate lies within 217 um of where its neighbours ask for it; channel 5's flip-flop lies 364 um from the cells that its register connects with, since channel 5's cells stand partly around ``u_corr_ram`` (release 1.4's placement). The mapping lists 140 nets to route again and empties the tie nets of the 81 spares used. 20 gates of the old cones stay in place without loads. The figures of the stage's rounds, the held nets laid out again and the nets that sign-off counts as rerouted are those of the release record.

@@ -92,9 +92,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests and the test of the ECO cone copy's match proof (`eco/tests`), the four-state reset check, `signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants`, then for release 1.3 the patched copy's model tests, its four-state reset check, its hand mutants (with the long run to the count's hold at 0xFFFF) and `signoff run signoff/vdll_saturation.toml --only lock,design,bench` (`make eco-test`), the flow through detailed placement with the scan chains stitched (it stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check (outline, utilization, keep-outs, pin sides, macro orientation, region densities, routing layers and the scan chains), and `signoff run --early` on the placed database. For the 12-channel derivative it then runs `signoff run signoff/vdll12.toml --only lock,design,bench` on the patched copy (`make vdll12-function`), its flow through detailed placement with the floorplan check (`make vdll12-check`), and `signoff run --early` on its placed database (`make vdll12-early`).
+It runs the model tests and the test of the ECO cone copy's match proof (`eco/tests`), the four-state reset check, `signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants`, then for release 1.3 the patched copy's model tests, its four-state reset check, its hand mutants (with the long run to the count's hold at 0xFFFF) and `signoff run signoff/vdll_saturation.toml --only lock,design,bench` (`make eco-test`), the flow through detailed placement with the scan chains stitched (it stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check (outline, utilization, keep-outs, pin sides, macro orientation, region densities, routing layers and the scan chains), and `signoff run --early` on the placed database. For the 12-channel derivative it then runs `signoff run signoff/vdll12.toml --only lock,design,bench` on the patched copy (`make vdll12-function`), its flow through detailed placement with the floorplan check (`make vdll12-check`), and `signoff run --early` on its placed database (`make vdll12-early`). For release 1.5 it runs `signoff run signoff/vdll12_enabled.toml --only lock,design,bench` on the copy patched with the change R26 (`make enabled-function`).
 
-`make signoff` builds release 1.2's layout from a clean checkout, synthesis to GDS and then the post-route repair (`make eco`, which repairs slew, setup and hold on sign-off's own extraction and pads the earliest clock sinks), runs the floorplan check and `signoff run signoff/vdll.toml` on the repaired layout with the project's own checks, and beside that sign-off runs release 1.3's ECO stage (`make eco-saturation`) on the repaired database. It then runs `signoff run signoff/vdll_saturation.toml` and the own checks on the ECO layout. Beside the base's flow, on 6 threads of its own, it builds the 12-channel derivative's layout from its patched sources to GDS with its post-route repair and floorplan check, and then runs `signoff run signoff/vdll12.toml` and the own checks on it. It fails if any check of the three fails. The own checks cover what the sign-off command does not measure: the scan shift simulation through all 8 chains on the final netlist (`scripts/scan_shift.sh`, Icarus), the four-state reset simulation (`scripts/xcheck_reset.sh`), clock insertion delay and skew and the `scan_en` insertion delay on the extracted layout at each corner (`scripts/check_clock.tcl`), utilization and region densities (`scripts/check_layout.tcl`), nothing on TopMetal2 and the TM2.bR spacing (`scripts/check_tm2.py`), and the IR-drop feed points against the layout (`scripts/power_sources.tcl`, which writes `signoff/vdll.power.toml` and `signoff/vdll12.power.toml`). The SDC sets no clock-path slew limit, so no own clock-slew check is run. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `FLOW_VARIANT` selects the build folder (default `base`).
+`make signoff` builds release 1.2's layout from a clean checkout, synthesis to GDS and then the post-route repair (`make eco`, which repairs slew, setup and hold on sign-off's own extraction and pads the earliest clock sinks), runs the floorplan check and `signoff run signoff/vdll.toml` on the repaired layout with the project's own checks, and beside that sign-off runs release 1.3's ECO stage (`make eco-saturation`) on the repaired database. It then runs `signoff run signoff/vdll_saturation.toml` and the own checks on the ECO layout. Beside the base's flow, on 6 threads of its own, it builds the 12-channel derivative's layout from its patched sources to GDS with its post-route repair and floorplan check, then the patched copy's model tests and hand mutants of the change R26 (`make enabled-test`) and the metal-only ECO stage on the derivative's repaired database (`make eco-enabled`, `eco/metal.sh`), and then runs `signoff run signoff/vdll12.toml` on the derivative's layout and `signoff run signoff/vdll12_enabled.toml` on the ECO layout, each with the own checks. It fails if any check of the four fails. The own checks cover what the sign-off command does not measure: the scan shift simulation through all 8 chains on the final netlist (`scripts/scan_shift.sh`, Icarus), the four-state reset simulation (`scripts/xcheck_reset.sh`), clock insertion delay and skew and the `scan_en` insertion delay on the extracted layout at each corner (`scripts/check_clock.tcl`), utilization and region densities (`scripts/check_layout.tcl`), nothing on TopMetal2 and the TM2.bR spacing (`scripts/check_tm2.py`), and the IR-drop feed points against the layout (`scripts/power_sources.tcl`, which writes `signoff/vdll.power.toml` and `signoff/vdll12.power.toml`). The SDC sets no clock-path slew limit, so no own clock-slew check is run. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `FLOW_VARIANT` selects the build folder (default `base`).
 
 `make views` builds the hand-off views of release 1.3's layout (`VIEWS_VARIANT=base_eco` for release 1.2's) into `build/views`, and those of the 12-channel derivative into `build/views_vdll12` (GDS, LEF abstract, netlists, SPEF at the slow and fast corners, an early and a late Liberty model at each of them, a standalone SDC for each mode), reads each back and compares it with the block's own figures. The integration notes (`doc/integration.rst`) describe them.
 
