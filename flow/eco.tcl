@@ -102,34 +102,63 @@ source flow/clock_balance.tcl
 # far clock sinks
 # The tree builder clusters sinks by place, so an outlying register of a gated branch can share a leaf with
 # sinks 500 um away (g_channel[5]'s carrier_carry on trial s2, 175 ps of clock-pin slew at the typical
-# corner). Each sink farther than the plan's leaf reach from its driver gets a buffer of its own beside it.
+# corner). The sinks of a leaf that lie farther than the plan's leaf reach from its driver move to a copy of
+# that driver, fed from the driver's own input and placed at their centre, so that they keep the leaf's
+# depth: a buffer in front of each such sink (run release-9) put them 0.2 ns later, past the insertion
+# target.
 if {$::clock_leaf_reach > 0} {
     set far 0
+    set copies 0
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
         if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
             ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
-        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set leaf [$driver getInst]
+        lassign [$leaf getLocation] driver_x driver_y
+        set outliers {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isOutputSignal] || ![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
                 continue
             }
             lassign [$inst getLocation] x y
-            if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $::clock_leaf_reach} {
-                continue
+            if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $::clock_leaf_reach} {
+                lappend outliers $iterm
             }
+        }
+        if {![llength $outliers]} {
+            continue
+        }
+        set input [[$leaf findITerm A] getNet]
+        if {$input eq "NULL"} {
+            error "eco: clock leaf driver [$leaf getName] has no input net"
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $outliers {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        incr copies
+        set copy [odb::dbInst_create $block [$leaf getMaster] eco_clock_leaf_$copies]
+        $copy setLocation [expr {$sum_x / [llength $outliers]}] [expr {$sum_y / [llength $outliers]}]
+        $copy setPlacementStatus PLACED
+        set output [odb::dbNet_create $block eco_clock_leaf_net_$copies]
+        $output setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $output
+        foreach iterm $outliers {
+            $iterm disconnect
+            $iterm connect $output
             incr far
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/CLK] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name eco_clock_reach_$far -net_name eco_clock_reach_net_$far
         }
     }
-    puts "eco: $far clock sinks beyond $::clock_leaf_reach um of their leaf driver buffered"
+    puts "eco: $far clock sinks beyond $::clock_leaf_reach um of their leaf driver moved to $copies copies of their drivers"
 }
-balance_clock_skew 0.55
+balance_clock_skew $::clock_balance_target
 
 # slew at macro inputs
 # repair_design buffers a net by its Steiner estimate, which put net16423 (u_sat_ram A_DIN[23]) at a third of

@@ -41,6 +41,10 @@ set ::trunk_repeaters 1
 # largest distance from a leaf clock buffer to its sink after routing, in um, none in the base
 set ::clock_leaf_reach 0
 
+# The post-route repair pads the earliest clock sinks until the tree's spread on its own estimate is at most
+# this, in ns at the slow corner, against the skew target of 0.6 ns on the extraction.
+set ::clock_balance_target 0.55
+
 # decoupling capacitance, in pF
 # One clock cycle draws about P / (f V) = 179 pC at 29.5 mW, 137.5 MHz and 1.2 V. To hold the droop from
 # that charge under 10% of the supply with no help from the idle logic, the block carries 1.49 nF.

@@ -15,6 +15,11 @@ set ::trunk_repeaters 0
 # clock wire a leaf carries 1.0 kOhm and 58 fF before its pins.
 set ::clock_leaf_reach 400
 
+# On trial t1 the repair's estimate put the latest sink 0.103 ns earlier than the extraction (2.522 against
+# 2.625 ns), and the skew read 0.649 ns on the extraction after the estimate's 0.543, so the derivative pads
+# to 0.45 ns on the estimate.
+set ::clock_balance_target 0.45
+
 # decoupling capacitance for the power budget of 32.7 mW
 set ::decap_target_pf 1650
 
