@@ -38,3 +38,9 @@ d2,2026-12-26,83a567a before its commit,12,tree step with 1000 trim rounds (2.87
 d3,2026-12-26,"83a567a, whose derivative layout equals 930fbde's",12,repaired layout: vdll12 29 checks passed; record failed (no row before --record); every own script passed,0.329,0.000,0.026,0,0,1062043,vdll12.rst
 d4,2026-12-26,930fbde with ::clock_trim_shared 1,12,tree step: insertion 3.159 ns and skew 0.814 ns on the placement estimate,0.324,0.000,0.072,not routed,not routed,,vdll12.rst
 release-8,2026-12-26,930fbde,8/12,make signoff from a clean checkout: vdll SIGNOFF PASS; vdll_saturation SIGNOFF PASS; vdll12 SIGNOFF PASS (figures of vdll12),0.329,0.000,0.026,0,0,1062043,vdll12.rst
+release-9,2026-12-26,fdefb1e,8/12,"make signoff from a clean clone, stopped in the derivative's second post-route repair: vdll SIGNOFF PASS (28 checks, lock N/A); vdll_saturation SIGNOFF PASS (29); vdll12 repaired layout built (figures of vdll12_eco, signed off by hand: 29 checks passed, record failed; own clock check failed at 2.768 ns insertion and 0.636 ns skew)",0.088,0.000,0.045,0,0,1104995,release_1_5.rst
+mr4,2026-12-27,fdefb1e,12,"metal-only stage on release-9's derivative before repair: 2 rounds, 11 diodes; frozen, equiv, antenna and routing passed; cells_removed 92",,,,0,,,release_1_5.rst
+mr5,2026-12-27,fba3166,12,"metal-only stage on the same base: 6 diodes, 257 nets routed; structure, frozen, equiv, antenna and routing passed; cells_removed 0, nets_rerouted 334",,,,0,,,release_1_5.rst
+mr6,2026-12-27,fba3166,12,"metal-only stage on release-9's repaired derivative: 30 of 32 checks passed; electrical failed (slew 2.605 ns at spare_regfile_1_nor3_1_0/A) and record (no row)",0.029,0.000,0.045,0,0,1104995,release_1_5.rst
+mr7,2026-12-27,"c67953c, except list of ade5548",12,"metal-only stage on release-9's repaired derivative: 30 of 31 checks passed, record failed (no row); own clock check failed with the base's figures",0.032,0.000,0.045,0,0,1104995,release_1_5.rst
+t1,2026-12-27,e1dcc16 with the padding target at 0.55 ns,12,"post-route repair with far sinks on copies of their leaf drivers: parasitics, slack, clocks and electrical passed; own clock check insertion 2.625 ns, skew 0.649 ns (failed)",0.188,0.000,0.047,0,,,release_1_5.rst

@@ -45,6 +45,8 @@ Closed: release 1.3's functional ECO and its sign-off (run release-7); the speci
 
 Closed, release 1.4: the 12-channel derivative `vdll12`, its plan with the derived outline and its review (R34 to R40), its flow settings in `flow/vdll12`, its sign-off and views (run release-8).
 
+Open, release 1.5: the release itself. The derivative with spares misses the clock insertion (2.768 ns) and skew (0.636 ns) targets at the slow corner on run release-9's layout, from the repair's far-sink buffers; the fix is under trial (t2). The metal-only ECO passed every sign-off check but the record on trial mr7. A release run from a clean clone beside the locked files, then `signoff run signoff/vdll12_enabled.toml --release` and `make views` for the ECO layout (with how its LEF and Liberty differ from the base's) are still to do, and so is the ECO configuration's row in `runs/signoff.csv`.
+
 Open, release 1.4: `signoff/pending` is empty. The derivative's die-area window (2,383,000 to 2,432,000 um2) is held by the floorplan check, since the locked limits hold its aspect alone. The better test for a mutant survivor (`eco/vdll12/03_overflow.patch`, which makes the `configuration` run reach a held code-phase carry in every channel and catches mutant 22, `&code_high` stuck at 0 in channel 3's `code_overflow`) came after the release commit: on the later commit the derivative's lock, design, bench, coverage and mutants checks and the gate simulations of trial d3's netlists (its layout is release-8's) pass with it, with `load_pipeline` the only survivor, but run release-8 signed off the twelve runs without it.
 
 Open, release 1.3: nothing; `signoff/pending` is empty. The release bars of the ECO configuration passed (`signoff run --release`).
@@ -129,6 +131,33 @@ It runs the model tests and the test of the ECO cone copy's match proof (`eco/te
 <img src="runs/vdll12_place_units.png" width="420" alt="placement of vdll12 coloured by unit">
 
 The placement picture above is coloured by unit (release-8). The accumulator loop and the `s_axi_rdata[0]` figures were read with `scripts/report_margin.tcl`, one corner a session, on the extraction of trial d3, whose layout equals release-8's byte for byte, and `runs/power_vdll12.txt` breaks the power down by unit and group. The plan, its figures and its review (R34 to R40) are in the specification's section on the derivative, the trials in `runs/vdll12.rst`, and the integration figures in the integration notes.
+
+## Release 1.5 (in progress): spare cells in vdll12 and the metal-only change R26
+
+<img src="runs/vdll12_enabled_spares.png" width="420" alt="spare cells of vdll12, used ones in black">
+
+Release 1.5 builds the derivative `vdll12` again with spare cells and then makes the change R26 on that layout in the metal layers alone: from version 3 (`ID` 0x5644030C), a saturating write-back counts towards `SATURATION_COUNT` and `SATURATED` only when it belongs to no channel or to a channel enabled at the tick that started the update (interface, Counted write-backs in version 3). Release 1.5 is not signed off: no `make signoff` of a release commit has passed on all four configurations yet. The figures below come from the dev runs named in each row, on the commit that `runs/release_1_5.rst` names for each.
+
+- Spare plan (specification, 12-channel derivative, Spare cells): 51 clusters over the channel rows (3 each), the bank's shared logic (1), the engine (8), the register file and memory BIST (3), the AXI slave (1) and the update and reset control (2), each of 3 `nand2`, 3 `nor2`, 2 each of `inv`, `a21oi`, `o21ai` and `mux2`, 1 each of `and2`, `or2`, `nand3`, `nor3`, `a22oi`, `xor2`, `xnor2`, `buf_4`, `dlygate4sd3_1` and `antennanp`, and 2 scan flip-flops with reset on their unit's root clock, each spare with its own tie cell: 2,652 cells and 28,316 um2, 2.7% of the cell area. No control register lies more than 200 um from a cluster (195.0 um at most, channel 11). The spare flip-flops are clock sinks and members of the scan chains from the first layout, so a change that uses one leaves the tree and the chains as signed off.
+- The change (specification, 12-channel derivative, Metal-only change): the patch set `eco/enabled`, applied after `eco/vdll12` by `eco/apply.sh`; `eco/metal.sh` synthesizes it, maps the difference onto the spares (`eco/spare_map.py`), reconnects them (`eco/metal_edit.tcl`) and routes the changed nets on Metal2 to Metal4 with every other wire held (`eco/metal_route.tcl`). Used (trial mr7): 12 `sdfrbpq_1`, 13 `mux2`, 8 `nand2`, 8 `nor3`, 7 `inv`, 7 `o21ai`, 6 `buf_4`, 5 `a21oi`, 5 `nand3`, 5 `nor2`, 2 `a22oi`, 2 `and2`, 1 `or2` and 5 `antennanp`, in 25 clusters and 5 more for the diodes. 259 nets routed (140 changed, 119 held nets over the used spares' pins) and 86 tie nets emptied, 345 nets with new wiring; sign-off counts 334 nets rerouted and no cell added, removed, moved or resized.
+
+| target | limit | derivative with spares (run release-9's layout) | metal-only ECO (trial mr7) |
+|---|---|---|---|
+| setup, slow / typical / fast | slack at least 0 | +0.088 / +2.043 / +2.606 ns | +0.032 / +2.043 / +2.606 ns |
+| hold, slow / typical / fast | slack at least 0 | +0.160 / +0.093 / +0.045 ns | +0.160 / +0.093 / +0.045 ns |
+| clock insertion delay, slow corner | at most 2.7 ns | 2.768 ns, missed (fast 1.173 ns) | 2.768 ns, missed |
+| clock skew, slow corner | at most 0.6 ns | 0.636 ns, missed (fast 0.257 ns) | 0.636 ns, missed |
+| `scan_en` insertion delay, slow corner | at most 2.5 ns | 2.313 ns (fast 0.989 ns) | 2.315 ns |
+| clock-pin slew, typical corner | at most 150 ps | 118 ps | 118 ps |
+| update, tick to load | at most 6,000 cycles | 4,473, at most 4,474 | 4,473, at most 4,474 |
+| power, typical corner, 12-channel workload | at most 34.3 mW | 31.81 mW | 31.82 mW |
+| static IR drop | 3% per rail | 0.699 mV | 0.699 mV |
+| DRC, LVS, antenna | clean, no waiver | clean | clean |
+| frozen against the derivative | base layers, placement, ports, pins, pin order, outline, Via4 and up | | unchanged but for the three listed nets' Metal5 wiring |
+| coverage and mutants | sign-off's bars | lines 99.27%, branches 98.62%, mutants 29 of 30 and 20 of 20 in control logic | passed |
+| record | within 2% of `runs/signoff.csv` | failed: a new layout, which only a `--record` run writes | failed: no row yet |
+
+The clock misses come from the post-route repair's far-sink step, which put a buffer in front of each of 6 clock sinks farther than 400 um from their leaf driver to mend a clock-pin slew of 174.6 ps (trial s2). The step now moves such sinks to a copy of their leaf driver (trial t1: insertion 2.625 ns, skew 0.649 ns), and the derivative's padding target is now 0.45 ns on the repair's estimate, which t1 read 0.103 ns early; trial t2 with both had not ended when this was written. Run release-9 rebuilt release 1.2's and release 1.3's layouts and signed both off again (SIGNOFF PASS, 28 and 29 checks; the lock check read N/A in its clone), with all 15 recorded figures of each equal to release-8's.
 
 ## Release 1.3
 
