@@ -56,6 +56,8 @@ Run release-9 was ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` from a clea
 - The lock check read N/A in both: the clone stood outside the folder that holds the locked files, so nothing was compared. A release clone must stand beside that folder, as the project's own folder does.
 - The derivative: its flow reached GDS in 1 h 29 min at 6 threads, the post-route repair (4 threads) ended at 01:45, and the floorplan check and the scan checks passed (chains of 1,128 to 1,131 flip-flops). The target ``eco-enabled`` then depended on ``vdll12-eco``, which ran the post-route repair a second time in full, since ``scripts/eco.sh`` has no check of its own inputs. The run was stopped in that second repair. ``make eco-enabled`` no longer makes the repaired layout (commit 985dbd5).
 
+``runs/release-9.sha256``, written by ``sha256sum`` in the run's clone, holds the digests of the synthesized netlist, final DEF and GDS of release 1.2's repaired layout, release 1.3's ECO layout and the derivative before repair, so that a later run on any machine can compare its layouts with this one byte for byte (``sha256sum -c runs/release-9.sha256`` from the project's root).
+
 The run's first derivative repair, ``vdll12_eco``, was copied out before the second one removed it, and the dev runs below and the derivative's sign-off below start from that copy.
 
 Metal-only stage on run release-9's derivative
