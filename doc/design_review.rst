@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, the power review of release 1.1 found R23, the review of the saturation status change request of release 1.3, started before its RTL, found R24 to R33, the review of the 12-channel derivative's plan, before its first routing, found R34 to R40, and the review of the derivative's spare plan, the change R26 and its mapping onto the spares, on the first placement with spares, found R41 to R49. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, the power review of release 1.1 found R23, the review of the saturation status change request of release 1.3, started before its RTL, found R24 to R33, the review of the 12-channel derivative's plan, before its first routing, found R34 to R40, and the review of the derivative's spare plan, the change R26 and its mapping onto the spares, on the first placement with spares, found R41 to R49, and the metal-only stage's trials on the derivative's routed layouts of release 1.5 found R50 to R54. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +257,28 @@ The plan was reviewed against the requirements before any design work, by workin
      - low
      - ``eco/spare_map.py`` lists a net only when the pins it gains differ from those it loses.
      - ``eco/tests/test_spare_map.py``
+   * - R50
+     - Sign-off counts a cell on no net as removed. Destroying the tie net of each used spare left its tie cell on no net, so a metal-only change with no cell taken out read 92 removed cells (trial mr4).
+     - high
+     - A used spare's tie net keeps its tie cell as its only pin and loses its wire (specification, Metal-only change).
+     - trial mr5, ``eco/tests/test_spare_map.py``
+   * - R51
+     - The held wires that the flow's router laid over the spares' pins block the new connections, and laying them out again one round at a time, as the router reports them, did not converge (177 violations after three rounds, trial mr2).
+     - high
+     - Held nets with a wire on Metal1 or Metal2 or a Via1 within 0.5 um of a joined spare pin are laid out again from the first round, unless they reach Metal5.
+     - trials mr3 and mr7 (no violation in the first round's detailed routing)
+   * - R52
+     - Metal4 is the change's top layer, so the router cannot mend an antenna ratio by a jumper, and a new net across clusters can exceed the ratio on Metal3 (6 gates on trial mr3).
+     - medium
+     - A spare diode, the free one nearest to each violating gate, joins its net in the next round; the report is read for violated ratios only (trial mr4 took 11 diodes for 6 gates before).
+     - trials mr5 and mr7 (antenna clean)
+   * - R53
+     - The spare mapping places a gate by distance alone. A spare that takes a net from a weak driver far away gets a slow edge: the register file's spare ``nor3`` hung 498 um from an ``a221oi_1`` and failed the slew limit by 0.098 ns (trial mr6), though the layout's own buffer of that net ends 73 um from it.
+     - medium
+     - A new gate's input takes the buffered copy of its signal whose pins lie nearest to its spare, within the fanout limit.
+     - trial mr7, ``eco/tests/test_spare_map.py``
+   * - R54
+     - The post-route repair mended a far clock sink's pin slew with a buffer in front of the sink, one stage deeper than its leaf, which put the derivative's latest sinks at 2.768 ns against the insertion target of 2.7 ns (run release-9).
+     - high
+     - Far sinks move to a copy of their leaf driver at their centre; the derivative pads to 0.45 ns on the repair's estimate, which read the latest sink 0.103 ns early on trial t1.
+     - trials t1 and t2 (run record, Release 1.5: spare cells and the metal-only change R26); open until a release run passes the clock check

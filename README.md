@@ -136,7 +136,7 @@ The placement picture above is coloured by unit (release-8). The accumulator loo
 
 <img src="runs/vdll12_enabled_spares.png" width="420" alt="spare cells of vdll12, used ones in black">
 
-Release 1.5 builds the derivative `vdll12` again with spare cells and then makes the change R26 on that layout in the metal layers alone: from version 3 (`ID` 0x5644030C), a saturating write-back counts towards `SATURATION_COUNT` and `SATURATED` only when it belongs to no channel or to a channel enabled at the tick that started the update (interface, Counted write-backs in version 3). Release 1.5 is not signed off: no `make signoff` of a release commit has passed on all four configurations yet. The figures below come from the dev runs named in each row, on the commit that `runs/release_1_5.rst` names for each.
+Release 1.5 builds the derivative `vdll12` again with spare cells and then makes the change R26 on that layout in the metal layers alone: from version 3 (`ID` 0x5644030C), a saturating write-back counts towards `SATURATION_COUNT` and `SATURATED` only when it belongs to no channel or to a channel enabled at the tick that started the update (interface, Counted write-backs in version 3). Release 1.5 is not signed off: no `make signoff` of a release commit has passed on all four configurations yet. The figures below come from the dev runs named in each row, on the commits that the run record "Release 1.5: spare cells and the metal-only change R26" names for each.
 
 - Spare plan (specification, 12-channel derivative, Spare cells): 51 clusters over the channel rows (3 each), the bank's shared logic (1), the engine (8), the register file and memory BIST (3), the AXI slave (1) and the update and reset control (2), each of 3 `nand2`, 3 `nor2`, 2 each of `inv`, `a21oi`, `o21ai` and `mux2`, 1 each of `and2`, `or2`, `nand3`, `nor3`, `a22oi`, `xor2`, `xnor2`, `buf_4`, `dlygate4sd3_1` and `antennanp`, and 2 scan flip-flops with reset on their unit's root clock, each spare with its own tie cell: 2,652 cells and 28,316 um2, 2.7% of the cell area. No control register lies more than 200 um from a cluster (195.0 um at most, channel 11). The spare flip-flops are clock sinks and members of the scan chains from the first layout, so a change that uses one leaves the tree and the chains as signed off.
 - The change (specification, 12-channel derivative, Metal-only change): the patch set `eco/enabled`, applied after `eco/vdll12` by `eco/apply.sh`; `eco/metal.sh` synthesizes it, maps the difference onto the spares (`eco/spare_map.py`), reconnects them (`eco/metal_edit.tcl`) and routes the changed nets on Metal2 to Metal4 with every other wire held (`eco/metal_route.tcl`). Used (trial mr7): 12 `sdfrbpq_1`, 13 `mux2`, 8 `nand2`, 8 `nor3`, 7 `inv`, 7 `o21ai`, 6 `buf_4`, 5 `a21oi`, 5 `nand3`, 5 `nor2`, 2 `a22oi`, 2 `and2`, 1 `or2` and 5 `antennanp`, in 25 clusters and 5 more for the diodes. 259 nets routed (140 changed, 119 held nets over the used spares' pins) and 86 tie nets emptied, 345 nets with new wiring; sign-off counts 334 nets rerouted and no cell added, removed, moved or resized.
