@@ -281,4 +281,4 @@ The plan was reviewed against the requirements before any design work, by workin
      - The post-route repair mended a far clock sink's pin slew with a buffer in front of the sink, one stage deeper than its leaf, which put the derivative's latest sinks at 2.768 ns against the insertion target of 2.7 ns (run release-9).
      - high
      - Far sinks move to a copy of their leaf driver at their centre; the derivative pads to 0.45 ns on the repair's estimate, which read the latest sink 0.103 ns early on trial t1.
-     - trials t1 and t2 (run record, Release 1.5: spare cells and the metal-only change R26); open until a release run passes the clock check
+     - trials t1 and t2 (run record, Release 1.5: spare cells and the metal-only change R26: t2 passed the clock check at 2.624 ns and 0.559 ns); open until a release run passes it

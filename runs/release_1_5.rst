@@ -89,3 +89,6 @@ Derivative with spares, run release-9's layout
 ``scripts/signoff.sh`` with ``signoff/vdll12.toml`` on release-9's repaired derivative (the copy above, commit fdefb1e's flow) passed 29 of 30 checks; the record failed as expected for a new layout (cell area 1,104,995 against 1,062,040 um2, power 31.81 against 28.93 mW, setup +0.088 against +0.329 ns, 14,502 against 14,284 excepted endpoints). Setup read +0.088 / +2.043 / +2.606 ns and hold +0.160 / +0.093 / +0.045 ns (slow, typical, fast), clock-pin slew 118 ps at most (trial s2: 174.6 ps), coverage 99.27% of lines and 98.62% of branches, mutants 29 of 30 and 20 of 20 in control logic, power 31.81 mW, IR drop 0.699 mV. The own clock check failed at the slow corner: insertion 2.768 ns and skew 0.636 ns, both at ``g_channel[5]``'s ``pending_code_word[14]`` and ``carrier_carry``, two of the 6 far sinks that the repair had put behind a buffer each. The fast corner read 1.173 and 0.257 ns, ``scan_en`` 2.313 and 0.989 ns. The post-route repair's far-sink step was the cause: a buffer in front of a sink is a stage deeper than its leaf.
 
 Trial t1 (``scripts/eco.sh`` at 4 threads on release-9's derivative before repair, commit e1dcc16's far-sink step with the padding target still at 0.55 ns) moved the 6 far sinks to 4 copies of their leaf drivers and routed 956 nets again (release-9's repair: 2,006, with 1,082 padding buffers against t1's 39). Sign-off's parasitics, slack, clocks and electrical checks passed (setup +0.188 ns and hold +0.047 ns at worst, clock-pin slew 85 ps). The own clock check read insertion 2.625 ns, within 2.7, and skew 0.649 ns, over 0.6, at the slow corner, from 1.976 ns (``u_engine.rate_write``) to 2.625 ns (``g_channel[5]``'s ``carrier_low[6]``); the fast corner passed at 1.090 and 0.233 ns. The repair's own estimate had ended at 1.980 to 2.522 ns, a spread of 0.543 ns, so it read the latest sink 0.103 ns early. The derivative's padding target is now 0.45 ns on that estimate (commit e1dcc16), and trial t2 runs the repair with it.
+
+Trial t2 (the same repair with the padding target of 0.45 ns, commit e1dcc16) ended its balance at 2.044 to 2.522 ns on the estimate, 0.479 ns after its three rounds, with 354 padding buffers, and routed 1,382 nets again. Sign-off's parasitics, slack, clocks and electrical checks passed: setup +0.185 / +2.037 / +2.598 ns and hold +0.111 / +0.068 / +0.045 ns (slow, typical, fast), clock-pin slew 84 ps. The own clock check passed at both corners: insertion 2.624 ns and skew 0.559 ns at the slow corner, 1.090 and 0.203 ns at the fast corner, ``scan_en`` insertion 2.310 and 0.987 ns. Only these checks were run on t2; the full sign-off, the metal-only stage on its layout and the release run are still to do.
+

@@ -44,3 +44,4 @@ mr5,2026-12-27,fba3166,12,"metal-only stage on the same base: 6 diodes, 257 nets
 mr6,2026-12-27,fba3166,12,"metal-only stage on release-9's repaired derivative: 30 of 32 checks passed; electrical failed (slew 2.605 ns at spare_regfile_1_nor3_1_0/A) and record (no row)",0.029,0.000,0.045,0,0,1104995,release_1_5.rst
 mr7,2026-12-27,"c67953c, except list of ade5548",12,"metal-only stage on release-9's repaired derivative: 30 of 31 checks passed, record failed (no row); own clock check failed with the base's figures",0.032,0.000,0.045,0,0,1104995,release_1_5.rst
 t1,2026-12-27,e1dcc16 with the padding target at 0.55 ns,12,"post-route repair with far sinks on copies of their leaf drivers: parasitics, slack, clocks and electrical passed; own clock check insertion 2.625 ns, skew 0.649 ns (failed)",0.188,0.000,0.047,0,,,release_1_5.rst
+t2,2026-12-27,e1dcc16,12,"post-route repair with far sinks on copies of their leaf drivers and padding to 0.45 ns: parasitics, slack, clocks and electrical passed; own clock check passed, insertion 2.624 ns, skew 0.559 ns",0.185,0.000,0.045,0,,,release_1_5.rst

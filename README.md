@@ -45,7 +45,7 @@ Closed: release 1.3's functional ECO and its sign-off (run release-7); the speci
 
 Closed, release 1.4: the 12-channel derivative `vdll12`, its plan with the derived outline and its review (R34 to R40), its flow settings in `flow/vdll12`, its sign-off and views (run release-8).
 
-Open, release 1.5: the release itself. The derivative with spares misses the clock insertion (2.768 ns) and skew (0.636 ns) targets at the slow corner on run release-9's layout, from the repair's far-sink buffers; the fix is under trial (t2). The metal-only ECO passed every sign-off check but the record on trial mr7. A release run from a clean clone beside the locked files, then `signoff run signoff/vdll12_enabled.toml --release` and `make views` for the ECO layout (with how its LEF and Liberty differ from the base's) are still to do, and so is the ECO configuration's row in `runs/signoff.csv`.
+Open, release 1.5: the release itself. The derivative with spares misses the clock insertion (2.768 ns) and skew (0.636 ns) targets at the slow corner on run release-9's layout, from the repair's far-sink buffers; trial t2 of the fix passed the clock check (2.624 ns, 0.559 ns) and sign-off's timing checks, and was not signed off in full. The metal-only ECO passed every sign-off check but the record on trial mr7. A release run from a clean clone beside the locked files, then `signoff run signoff/vdll12_enabled.toml --release` and `make views` for the ECO layout (with how its LEF and Liberty differ from the base's) are still to do, and so is the ECO configuration's row in `runs/signoff.csv`.
 
 Open, release 1.4: `signoff/pending` is empty. The derivative's die-area window (2,383,000 to 2,432,000 um2) is held by the floorplan check, since the locked limits hold its aspect alone. The better test for a mutant survivor (`eco/vdll12/03_overflow.patch`, which makes the `configuration` run reach a held code-phase carry in every channel and catches mutant 22, `&code_high` stuck at 0 in channel 3's `code_overflow`) came after the release commit: on the later commit the derivative's lock, design, bench, coverage and mutants checks and the gate simulations of trial d3's netlists (its layout is release-8's) pass with it, with `load_pipeline` the only survivor, but run release-8 signed off the twelve runs without it.
 
@@ -157,7 +157,7 @@ Release 1.5 builds the derivative `vdll12` again with spare cells and then makes
 | coverage and mutants | sign-off's bars | lines 99.27%, branches 98.62%, mutants 29 of 30 and 20 of 20 in control logic | passed |
 | record | within 2% of `runs/signoff.csv` | failed: a new layout, which only a `--record` run writes | failed: no row yet |
 
-The clock misses come from the post-route repair's far-sink step, which put a buffer in front of each of 6 clock sinks farther than 400 um from their leaf driver to mend a clock-pin slew of 174.6 ps (trial s2). The step now moves such sinks to a copy of their leaf driver (trial t1: insertion 2.625 ns, skew 0.649 ns), and the derivative's padding target is now 0.45 ns on the repair's estimate, which t1 read 0.103 ns early; trial t2 with both had not ended when this was written. Run release-9 rebuilt release 1.2's and release 1.3's layouts and signed both off again (SIGNOFF PASS, 28 and 29 checks; the lock check read N/A in its clone), with all 15 recorded figures of each equal to release-8's.
+The clock misses come from the post-route repair's far-sink step, which put a buffer in front of each of 6 clock sinks farther than 400 um from their leaf driver to mend a clock-pin slew of 174.6 ps (trial s2). The step now moves such sinks to a copy of their leaf driver (trial t1: insertion 2.625 ns, skew 0.649 ns), and the derivative's padding target is now 0.45 ns on the repair's estimate, which t1 read 0.103 ns early. Trial t2 with both passed the own clock check at the slow corner (insertion 2.624 ns, skew 0.559 ns) and sign-off's slack, clocks and electrical checks (setup +0.185 ns, hold +0.045 ns at worst); its full sign-off was not run. Run release-9 rebuilt release 1.2's and release 1.3's layouts and signed both off again (SIGNOFF PASS, 28 and 29 checks; the lock check read N/A in its clone), with all 15 recorded figures of each equal to release-8's.
 
 ## Release 1.3
 
