@@ -56,9 +56,23 @@ eco-test:
 	bash scripts/xcheck_reset.sh build/eco/saturation/xcheck_reset build/eco/saturation/source/design.json
 	bash build/eco/saturation/source/tests/saturation_mutants.sh build/eco/saturation/mutants
 	signoff run signoff/vdll_saturation.toml --only lock,design,bench --out build/signoff/saturation_function
+	$(MAKE) --no-print-directory bist-level-function
 
 eco-saturation: eco
 	bash eco/stage.sh saturation $(FLOW_VARIANT)_eco 8
+
+# the BIST level change: the patches in eco/bist_level on release 1.3's sources, then a functional ECO on
+# release 1.3's layout into the variant bist_level, the delivered vdll_top
+# The stage runs on eight threads whatever NUM_CORES is, so that every run of it gives the same layout.
+BIST_RESULTS = build/flow/results/ihp-sg13g2/vdll/bist_level
+
+.PHONY: bist-level-function eco-bist-level
+bist-level-function:
+	bash eco/apply.sh bist_level
+	signoff run signoff/vdll_bist_level.toml --only lock,design,bench --out build/signoff/bist_level_function
+
+eco-bist-level: eco-saturation
+	bash eco/stage.sh bist_level saturation 8
 
 # release 1.5, the change R26: the patches in eco/enabled on a copy of the derivative's sources, then a
 # metal-only ECO on the derivative's spare cells into the variant vdll12_enabled
@@ -81,8 +95,8 @@ enabled-test: enabled-source
 eco-enabled:
 	bash eco/metal.sh enabled vdll12_eco 4 vdll12_enabled
 
-# sign-off judges release 1.2's repaired layout, release 1.3's, the 12-channel derivative's and its
-# metal-only ECO, and fails if any of them fails
+# sign-off judges release 1.2's repaired layout, release 1.3's, the delivered vdll_top with the BIST level
+# change, the 12-channel derivative's and its metal-only ECO, and fails if any of them fails
 # The derivative's flow runs beside the base's on a thread count of its own, and the saturation ECO stage
 # beside release 1.2's sign-off. Each flow repeats exactly only at its own thread count.
 DERIVATIVE_CORES = 6
@@ -92,12 +106,17 @@ signoff:
 	mkdir -p build/eco build/signoff
 	$(MAKE) --no-print-directory vdll12-eco vdll12-check NUM_CORES=$(DERIVATIVE_CORES) > build/signoff/vdll12_flow.log 2>&1 && \
 	  $(MAKE) --no-print-directory enabled-test eco-enabled > build/signoff/enabled_flow.log 2>&1 & derivative=$$!; \
-	$(MAKE) --no-print-directory eco check; base=$$?; frozen=$$base; eco=$$base; \
+	$(MAKE) --no-print-directory eco check; base=$$?; frozen=$$base; eco=$$base; level=$$base; \
 	if [ $$base -eq 0 ]; then \
 	  bash eco/stage.sh saturation $(FLOW_VARIANT)_eco 8 > build/eco/saturation_stage.log 2>&1 & stage=$$!; \
 	  bash scripts/signoff.sh $(RESULTS)_eco $(FLOW_VARIANT)_eco; frozen=$$?; \
 	  wait $$stage; eco=$$?; tail -n 20 build/eco/saturation_stage.log; \
-	  if [ $$eco -eq 0 ]; then bash scripts/signoff.sh $(ECO_RESULTS) saturation signoff/vdll_saturation.toml; eco=$$?; fi; \
+	  if [ $$eco -eq 0 ]; then \
+	    bash eco/stage.sh bist_level saturation 8 > build/eco/bist_level_stage.log 2>&1 & stage=$$!; \
+	    bash scripts/signoff.sh $(ECO_RESULTS) saturation signoff/vdll_saturation.toml; eco=$$?; \
+	    wait $$stage; level=$$?; tail -n 20 build/eco/bist_level_stage.log; \
+	    if [ $$level -eq 0 ]; then bash scripts/signoff.sh $(BIST_RESULTS) bist_level signoff/vdll_bist_level.toml; level=$$?; fi; \
+	  fi; \
 	fi; \
 	wait $$derivative; derived=$$?; twelve=$$derived; enabled=$$derived; \
 	tail -n 20 build/signoff/vdll12_flow.log; tail -n 20 build/signoff/enabled_flow.log; \
@@ -106,14 +125,14 @@ signoff:
 	  bash scripts/signoff.sh $(METAL_RESULTS) vdll12_enabled signoff/vdll12_enabled.toml; enabled=$$?; \
 	  wait $$first; twelve=$$?; tail -n 20 build/signoff/vdll12_signoff.log; \
 	fi; \
-	echo "release 1.2 flow and sign-off exit $$frozen, release 1.3 ECO and sign-off exit $$eco, vdll12 flow and sign-off exit $$twelve, vdll12_enabled ECO and sign-off exit $$enabled"; \
-	[ $$frozen -eq 0 ] && [ $$eco -eq 0 ] && [ $$twelve -eq 0 ] && [ $$enabled -eq 0 ]
+	echo "release 1.2 flow and sign-off exit $$frozen, release 1.3 ECO and sign-off exit $$eco, bist_level ECO and sign-off exit $$level, vdll12 flow and sign-off exit $$twelve, vdll12_enabled ECO and sign-off exit $$enabled"; \
+	[ $$frozen -eq 0 ] && [ $$eco -eq 0 ] && [ $$level -eq 0 ] && [ $$twelve -eq 0 ] && [ $$enabled -eq 0 ]
 
 # the flow's power estimate on the workload's activity, by group and unit, at the tree stage or later
 # (POWER_STAGE names the database: 4_cts, 5_1_grt, 6_final)
 POWER_STAGE ?= 4_cts
 POWER_OUT = build/power/$(FLOW_VARIANT)_$(POWER_STAGE)
-PATCHED_SOURCES = $(if $(filter vdll12_enabled,$(FLOW_VARIANT)),build/eco/enabled/source,$(if $(filter vdll12 vdll12_%,$(FLOW_VARIANT)),build/eco/vdll12/source,$(if $(filter saturation,$(FLOW_VARIANT)),build/eco/saturation/source,)))
+PATCHED_SOURCES = $(if $(filter vdll12_enabled,$(FLOW_VARIANT)),build/eco/enabled/source,$(if $(filter vdll12 vdll12_%,$(FLOW_VARIANT)),build/eco/derivative/source,$(if $(filter saturation,$(FLOW_VARIANT)),build/eco/saturation/source,$(if $(filter bist_level,$(FLOW_VARIANT)),build/eco/bist_level/source,))))
 power-estimate:
 	POWER_SOURCES=$(PATCHED_SOURCES) bash scripts/power_estimate.sh $(RESULTS)/$(POWER_STAGE).odb $(POWER_OUT)
 	STRUCTURE_ODB=$(RESULTS)/$(POWER_STAGE).odb STRUCTURE_OUT=$(POWER_OUT)/structure openroad -no_init -no_splash -exit scripts/clock_structure.tcl
@@ -127,7 +146,7 @@ clean:
 # vdll12-place, vdll12-check, vdll12-early or vdll12-eco.
 .PHONY: vdll12-source vdll12-function
 vdll12-source:
-	bash eco/apply.sh vdll12
+	bash eco/apply.sh derivative
 
 vdll12-function: vdll12-source
 	signoff run signoff/vdll12.toml --only lock,design,bench --out build/signoff/vdll12_function
@@ -145,9 +164,9 @@ report-cts: cts
 	REPORT_CORNER=slow $(ORFS) run RUN_SCRIPT=flow/report_cts.tcl RUN_LOG_NAME_STEM=report_cts_slow
 	REPORT_CORNER=fast $(ORFS) run RUN_SCRIPT=flow/report_cts.tcl RUN_LOG_NAME_STEM=report_cts_fast
 
-# hand-off views of the final databases: release 1.3 in build/views, the 12-channel derivative in
+# hand-off views of the final databases: the delivered vdll_top in build/views, the 12-channel derivative in
 # build/views_vdll12 and its metal-only ECO in build/views_enabled; every variant must be finished
-VIEWS_VARIANT ?= saturation
+VIEWS_VARIANT ?= bist_level
 
 .PHONY: views
 views:

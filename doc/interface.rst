@@ -366,7 +366,7 @@ A waiting access is held in the slave, so its wait is at most the update length,
 Memory BIST
 -----------
 
-A rising level on ``bist_start`` requests a run. A request during an update waits until the load, and any AXI access waiting then is served first. The run tests all five RAMs together with March C-, on each macro's own BIST port, with all-zero and all-one backgrounds, and ``BIST_BUSY`` is set while it runs. On completion ``bist_done`` rises and ``bist_fail`` shows one bit per RAM (0 ``u_gain0_ram``, 1 ``u_gain1_ram``, 2 ``u_sat_ram``, 3 ``u_filt_ram``, 4 ``u_corr_ram``), and both hold until the next run or ``rst_n``. ``bist_done`` falls when a run starts.
+A rising level on ``bist_start`` requests a run. A request is a rising level sampled while the core domain is out of reset. The pin register follows the pin only once it has sampled it low out of reset, so a level that is already high when the core domain leaves reset, or that rises while it is in reset, is no request until the pin has been low for a cycle and risen again. A request during an update waits until the load, and any AXI access waiting then is served first. The run tests all five RAMs together with March C-, on each macro's own BIST port, with all-zero and all-one backgrounds, and ``BIST_BUSY`` is set while it runs. On completion ``bist_done`` rises and ``bist_fail`` shows one bit per RAM (0 ``u_gain0_ram``, 1 ``u_gain1_ram``, 2 ``u_sat_ram``, 3 ``u_filt_ram``, 4 ``u_corr_ram``), and both hold until the next run or ``rst_n``. ``bist_done`` falls when a run starts.
 
 After a run every word of every RAM is zero. The processor then reloads gains, constants, filter state and satellite data. Every channel's ``VALID`` is cleared when a run starts.
 

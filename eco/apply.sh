@@ -9,7 +9,9 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
 name=${1:?usage: eco/apply.sh NAME}
 copy=build/eco/$name/source
-[ -f "$(echo eco/"$name"/*.patch | cut -d' ' -f1)" ] || { echo "ECO FAIL: no patches in eco/$name"; exit 1; }
+# a set without patches of its own gathers the sets that it requires
+[ -f "$(echo eco/"$name"/*.patch | cut -d' ' -f1)" ] || [ -s "eco/$name/requires" ] \
+  || { echo "ECO FAIL: no patches and no required sets in eco/$name"; exit 1; }
 patches=()
 if [ -f "eco/$name/requires" ]; then
   for required in $(cat "eco/$name/requires"); do
@@ -17,7 +19,9 @@ if [ -f "eco/$name/requires" ]; then
     patches+=(eco/"$required"/*.patch)
   done
 fi
-patches+=(eco/"$name"/*.patch)
+if [ -f "$(echo eco/"$name"/*.patch | cut -d' ' -f1)" ]; then
+  patches+=(eco/"$name"/*.patch)
+fi
 
 # the copy is made again only when a source or a patch changes
 stamp=$(cat "${patches[@]}" $(ls eco/"$name"/requires 2>/dev/null) eco/apply.sh design.json $(git ls-files rtl model tb tests) | sha256sum | cut -c1-16)

@@ -1,5 +1,5 @@
 include = ["signoff/vdll12.limits.toml", "signoff/vdll12.power.toml"]
-design = "build/eco/vdll12/source/design.json"
+design = "build/eco/derivative/source/design.json"
 
 [vars]
 variant = "vdll12_eco"

@@ -1,2 +1,3 @@
 saturation
 vdll12
+bist_level
