@@ -58,6 +58,21 @@ proc spare_centres {points count} {
     return $centres
 }
 
+# the farthest of the points from its nearest centre
+proc spare_reach {points centres} {
+    set reach 0.0
+    foreach point $points {
+        lassign $point x y
+        set nearest inf
+        foreach centre $centres {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+        }
+        set reach [expr {max($reach, $nearest)}]
+    }
+    return $reach
+}
+
 proc spare_net {name} {
     return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -77,6 +92,42 @@ foreach domain {core ctrl} {
     }
 }
 
+# cluster centres
+# The planned counts are minimums. k-means places each unit's centres by the mean distance, so where a
+# register of some unit lies beyond the reach of every cluster, the unit with the farthest register takes
+# one more cluster, until all are within reach.
+set unit_points {}
+set unit_counts {}
+set unit_centres {}
+foreach {label prefixes count domain} $::spare_units {
+    set points [spare_registers $prefixes]
+    if {[llength $points] < $count} {
+        error "spares: $label has [llength $points] registers for $count clusters"
+    }
+    dict set unit_points $label $points
+    dict set unit_counts $label $count
+    dict set unit_centres $label [spare_centres $points $count]
+}
+for {set added 0} {$added <= $::spare_extra} {incr added} {
+    set all [concat {*}[dict values $unit_centres]]
+    set worst ""
+    set worst_reach 0.0
+    dict for {label points} $unit_points {
+        set unit_reach [spare_reach $points $all]
+        if {$unit_reach > $worst_reach} {
+            set worst $label
+            set worst_reach $unit_reach
+        }
+    }
+    if {$worst_reach <= $::spare_reach || $added == $::spare_extra} {
+        break
+    }
+    dict incr unit_counts $worst
+    dict set unit_centres $worst [spare_centres [dict get $unit_points $worst] [dict get $unit_counts $worst]]
+    puts [format "spares: %s takes cluster %d, a register %.1f um from every cluster" $worst \
+        [dict get $unit_counts $worst] $worst_reach]
+}
+
 # clusters
 set tie_master [[ord::get_db] findMaster sg13g2_tielo]
 set core [$block getCoreArea]
@@ -87,12 +138,8 @@ set area 0.0
 set spare_insts {}
 set untouchable {}
 foreach {label prefixes count domain} $::spare_units {
-    set points [spare_registers $prefixes]
-    if {[llength $points] < $count} {
-        error "spares: $label has [llength $points] registers for $count clusters"
-    }
     set index 0
-    foreach centre [spare_centres $points $count] {
+    foreach centre [dict get $unit_centres $label] {
         set cluster ${label}_$index
         lassign $centre cx cy
         lappend centres [list $cx $cy $label]

@@ -42,6 +42,8 @@ set ::spare_gates {
 }
 set ::spare_flops 2
 set ::spare_reach 200.0
+# clusters that may be added to the plan's 51 to keep every register within reach
+set ::spare_extra 8
 
 # units whose registers the reach rule leaves out, for the log
 # A change at an SRAM's read registers, whose margin leaves no room for a gate, is a functional ECO.
