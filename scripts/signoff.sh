@@ -77,6 +77,19 @@ for corner in slow fast; do
   record "clock tree, $corner corner" "${PIPESTATUS[0]}"
 done
 
+# reset assertion into the SRAM pins and the bus slave, with preset and clear arcs, one corner a session
+for corner in slow fast; do
+  case $corner in
+    slow) spef=$signoff_out/parasitics/slow_1p08V_125C.spef ;;
+    fast) spef=$signoff_out/parasitics/fast_1p32V_m40C.spef ;;
+  esac
+  CHECK_CORNER=$corner CHECK_ODB=$signoff_out/layout/final.odb CHECK_SPEF=$spef \
+    openroad -no_init -exit scripts/check_reset_paths.tcl > "$own/reset_paths_$corner.log" 2>&1
+  code=$?
+  grep -E '^(PASS|FAIL)|^  endpoint' "$own/reset_paths_$corner.log"
+  record "reset assertion paths, $corner corner" "$code"
+done
+
 CHECK_ODB=$results/6_final.odb openroad -no_init -exit scripts/check_layout.tcl 2>&1 | tee "$own/layout.log"
 record "utilization and region densities" "${PIPESTATUS[0]}"
 
