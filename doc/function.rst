@@ -110,7 +110,7 @@ Each channel counts, up to 2, the consecutive intervals that it has dumped with 
 Correlation buffers
 -------------------
 
-``u_corr_ram`` holds two buffers of 128 words. Buffer b starts at word 128b, channel c at word 128b + 8c, and the words of a channel are, in order, IE, QE, IP, QP, IL, QL (sign-extended to 32 bits), the code residual and the frequency residual. The dump writes the 6N correlations of a tick into the next buffer, one word a cycle, in order of channel and word. Words 96 to 127 of each buffer are free for the processor.
+``u_corr_ram`` holds two buffers of 128 words. Buffer b starts at word 128b, channel c at word 128b + 8c, and the words of a channel are, in order, IE, QE, IP, QP, IL, QL (sign-extended to 32 bits), the code residual and the frequency residual. The dump writes the 6N correlations of a tick into the next buffer, one word a cycle, in order of channel and word. The discriminator's last pass reads words 8N to 8N + 5 of the current buffer as if they held a channel N (Program chapter, Discriminator), so software must keep them at zero or within a correlation's 20 bits. Until a BIST run or a write they hold the RAM's power-up contents. The other words from 96 to 127 of each buffer are free for the processor.
 
 Engine
 ------

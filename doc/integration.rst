@@ -409,8 +409,8 @@ Memory BIST
 The memory BIST runs March C- on all five SRAMs together through the macros' own BIST ports, with the block in its functional mode (``test_mode`` and ``scan_en`` at 0) and the core domain out of reset. The Interface chapter (Memory BIST) specifies its behaviour. For the chip's test program:
 
 1. Hold ``bist_start`` low for at least one ``clk_core`` cycle, then raise it and hold it high for at least one cycle. A register at the pin samples it, and the rising level requests one run.
-2. A request between updates starts the run at once. One during an update waits until the new rate words are loaded and any waiting AXI access is served. ``bist_done`` falls when the run starts.
-3. ``bist_done`` rises 2,566 ``clk_core`` cycles after a rising level sampled between updates (18.7 us at 137.5 MHz). ``bist_fail`` then shows one bit for each RAM (0 ``u_gain0_ram``, 1 ``u_gain1_ram``, 2 ``u_sat_ram``, 3 ``u_filt_ram``, 4 ``u_corr_ram``). Both hold until the next run or ``rst_n``.
+2. A request between updates starts the run at once. One during an update waits until the new rate words are loaded and any waiting AXI access is served. With ``RUN`` 0, one during the dump of a tick waits until the end of the dump, and one sampled in a tick's own cycle or earlier starts ahead of the tick, which is then an overrun. ``bist_done`` falls when the run starts. A level that is already high when the core domain leaves reset requests nothing, and so does a rise while a run is in progress.
+3. ``bist_done`` is high from cycle S + 2,566 on, S being the cycle that sampled the rising level between updates (about 18.7 us at 137.5 MHz). The Program chapter (Memory BIST length) gives the edge and the last tick that is an overrun. ``bist_fail`` then shows one bit for each RAM (0 ``u_gain0_ram``, 1 ``u_gain1_ram``, 2 ``u_sat_ram``, 3 ``u_filt_ram``, 4 ``u_corr_ram``). Both hold until the next run or ``rst_n``.
 
 During a run each tick is an overrun and an AXI access to a RAM gets SLVERR. Afterwards all words of the five RAMs are zero, so the processor must reload gains, constants, filter state and satellite data before it sets ``RUN`` again. The same result is readable in ``STATUS``.
 

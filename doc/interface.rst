@@ -146,6 +146,8 @@ Clocks
 
 The toggle register is the phase signal of the core domain. A value passed from the core domain to the control domain is held until the next ``clk_ctrl`` edge. A strobe from the control domain acts in exactly one core cycle, the one that ends on the next ``clk_ctrl`` edge after the strobe was launched.
 
+Counted at the ports, with edges numbered in ``clk_core`` edges: a write whose later handshake (AW or W) takes place at ``clk_ctrl`` edge H is performed at core edge H + 5, so it acts in the core cycle that ends on edge H + 5. A read whose AR handshake takes place at edge H returns the state after core edge H + 2. The core-cycle outcomes given in this chapter (a clearing write to ``IRQ_STATUS`` against an event, a bank select against the tick, a configuration against the tick) are counted from these edges.
+
 Resets
 ------
 
@@ -339,34 +341,45 @@ Reads never disturb the write staging register, and writes never disturb the rea
 Owners of each RAM
 ~~~~~~~~~~~~~~~~~~
 
-The engine has priority at each RAM's single port, and the memory BIST is a third owner. An update is the interval from the tick to the load of the new rate words. The dump is the writing of a tick's correlations, which also happens when ``RUN`` is 0.
+The engine has priority at each RAM's single port, and the memory BIST is a third owner. An update is the interval from the tick to the load of the new rate words, and it includes the tick's dump. The dump is the writing of a tick's correlations, which also happens when ``RUN`` is 0, as a dump alone.
 
 .. list-table::
    :header-rows: 1
 
    * - RAM
-     - during an update or dump
+     - during an update
+     - during a dump alone
      - between updates
      - during BIST
    * - active gain bank
      - read waits until the load, write gets SLVERR
      - read served, write gets SLVERR
+     - read served, write gets SLVERR
      - SLVERR
    * - idle gain bank
      - served
      - served
-     - SLVERR
-   * - ``u_sat_ram``, ``u_filt_ram``, ``u_corr_ram``
-     - waits until the load, or the end of the dump
      - served
      - SLVERR
+   * - ``u_sat_ram``, ``u_filt_ram``
+     - waits until the load
+     - served
+     - served
+     - SLVERR
+   * - ``u_corr_ram``
+     - waits until the load
+     - waits until the end of the dump
+     - served
+     - SLVERR
+
+A low-half write of ``u_sat_ram`` or ``u_filt_ram`` and a high-half read with a matching tag touch only a staging register, and are still served as the table gives for their RAM. During an update both wait until the load. During a dump alone and between updates both are served at once. During BIST each gets SLVERR, as does a high-half write, and the staging registers keep their data, tags and valid bits.
 
 A waiting access is held in the slave, so its wait is at most the update length, and its outcome never depends on the engine's free cycles. A write to the gain bank in the cycle of a bank switch is judged against the bank active before the tick. If that bank has just become the active one, the write then waits until the load like any access to the active bank during an update.
 
 Memory BIST
 -----------
 
-A rising level on ``bist_start`` requests a run. A request is a rising level sampled while the core domain is out of reset. The pin register follows the pin only once it has sampled it low out of reset, so a level that is already high when the core domain leaves reset, or that rises while it is in reset, is no request until the pin has been low for a cycle and risen again. A request during an update waits until the load, and any AXI access waiting then is served first. The run tests all five RAMs together with March C-, on each macro's own BIST port, with all-zero and all-one backgrounds, and ``BIST_BUSY`` is set while it runs. On completion ``bist_done`` rises and ``bist_fail`` shows one bit per RAM (0 ``u_gain0_ram``, 1 ``u_gain1_ram``, 2 ``u_sat_ram``, 3 ``u_filt_ram``, 4 ``u_corr_ram``), and both hold until the next run or ``rst_n``. ``bist_done`` falls when a run starts.
+A rising level on ``bist_start`` requests a run. A request is a rising level sampled while the core domain is out of reset. The pin register follows the pin only once it has sampled it low out of reset, so a level that is already high when the core domain leaves reset, or that rises while it is in reset, is no request until the pin has been low for a cycle and risen again. A request during an update waits until the load, and any AXI access waiting then is served first. With ``RUN`` 0 a request made during a dump alone waits until the end of the dump. A request sampled in a tick's own cycle or earlier starts its run ahead of that tick, which is then an overrun. A rising level sampled while a run is in progress, up to the cycle in which ``bist_done`` rises, is ignored and requests nothing. The run tests all five RAMs together with March C-, on each macro's own BIST port, with all-zero and all-one backgrounds, and ``BIST_BUSY`` is set while it runs. On completion ``bist_done`` rises and ``bist_fail`` shows one bit per RAM (0 ``u_gain0_ram``, 1 ``u_gain1_ram``, 2 ``u_sat_ram``, 3 ``u_filt_ram``, 4 ``u_corr_ram``), and both hold until the next run or ``rst_n``. ``bist_done`` falls when a run starts.
 
 After a run every word of every RAM is zero. The processor then reloads gains, constants, filter state and satellite data. Every channel's ``VALID`` is cleared when a run starts.
 

@@ -295,7 +295,7 @@ Phases
 Discriminator
 ~~~~~~~~~~~~~
 
-The loop over the channels keeps the divider busy. In the pass for channel c the divider first forms (E − L)/(E + L) for channel c, while the cross and dot products of channel c are written to the divider's operand registers. The code residual is written 40 cycles after the division starts and the frequency division follows at once, while the products of channel c + 1 are formed. The products of channel 0 are formed before the loop, and the last pass forms those of a channel N, which are never used.
+The loop over the channels keeps the divider busy. In the pass for channel c the divider first forms (E − L)/(E + L) for channel c, while the cross and dot products of channel c are written to the divider's operand registers. The code residual is written 40 cycles after the division starts and the frequency division follows at once, while the products of channel c + 1 are formed. The products of channel 0 are formed before the loop, and the last pass forms those of a channel N from words 8N to 8N + 5 of the current buffer. They are never used, but they are write-backs to the divider's operand registers, so a large value in those words saturates there and counts in ``SATURATION_COUNT``. Software must keep the words at zero or within a correlation's 20 bits (Function chapter, Correlation buffers).
 
 ``IP`` and ``QP`` of the current buffer are first copied to ``u_filt_ram``, because cross and dot multiply them with words of the previous buffer, and both operands of one operation may not read ``u_corr_ram`` at two addresses.
 
@@ -314,10 +314,15 @@ For channel c the loop forms, with S the satellite's position and R the receiver
 3. The difference d = S − R scaled by 2^-E with the add-E flag, so that d 2^-E y3 / 16 is the line of sight.
 4. The predicted range sqrt(m) 2^(E+4) + bias − satellite clock term. sqrt(m) = m y3 is formed alongside y3, and 2^(E+8) is made by the divider (2^47 / 2^(39−E)) while the Newton steps run.
 5. The predicted range rate (Vs − Vr) · d 2^-E y3 / 16 + drift − satellite clock rate, its dot product being formed before y3 is known.
-6. The replica range integrated with the word applied over the last tick, replica range += (nominal code word − applied code word) × replica range step.
-7. The code rate word, nominal code word + code rate gain × predicted range rate + code range gain × (predicted range − replica range), and the carrier rate word, carrier base word + carrier rate gain × predicted range rate, both rounded to integers and written over the rate bus. The code word is also stored as the applied code word.
+6. The replica range integrated with the word applied over the last tick, replica range += (nominal code word − applied code word) × replica range step. The difference is first written back as a scratch word at 2^-16 and then multiplied, so that write-back saturates, and counts in ``SATURATION_COUNT``, when the two words lie more than 2^31 apart, for example an applied word below 0 beside a nominal word near 2^31.
+7. The code rate word and the carrier rate word, both rounded to integers and written over the rate bus. The rate term is not taken from the stored predicted range rate. Each gain multiplies the geometric range rate G and the clock term C = drift − satellite clock rate separately, each through window 0 for the code word and through window 1 for the carrier word (Function chapter, Operands):
 
-The second term of the code word moves the replica onto the predicted range within one tick. Without it, a replica that lags its signal keeps a constant code residual, and the filter moves its states to absorb the residual instead of moving the replica. The range offset enters the product through window 2 at 2^-27 m, so it is limited to 16 m and a larger offset is closed at 16 m a tick. The limit keeps every code word within 2^15 of the nominal word, where the code step of the replica integration is exact.
+   - code rate word = nominal code word + code rate gain × w0(G) + code rate gain × w0(C) + code range gain × w2(range offset)
+   - carrier rate word = carrier base word + carrier rate gain × w1(G) + carrier rate gain × w1(C)
+
+   The range offset is the predicted range − replica range, stored in word 128 + 8c + 7 of ``u_filt_ram``. The predicted range rate in word 128 + 8c + 4 holds G + C at full width, so a word formed from it can differ by one LSB from the block's (with realistic geometry, about one code word in 3,000 and about half of the carrier words). Software that needs the words bit for bit forms C from the drift (state word 7) and the satellite clock rate (``u_sat_ram`` word 8c + 7 of the active half), and G as the stored predicted range rate less C. The code word is also stored as the applied code word.
+
+The range term of the code word moves the replica onto the predicted range within one tick. Without it, a replica that lags its signal keeps a constant code residual, and the filter moves its states to absorb the residual instead of moving the replica. The range offset enters the product through window 2 at 2^-27 m, so it is limited to 16 m and a larger offset is closed at 16 m a tick. The limit keeps every code word within 2^15 of the nominal word, where the code step of the replica integration is exact.
 
 Products of two computed values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +342,7 @@ with x, v the state after the measurement update. The reciprocal square root of 
 Formats that depend on the orbit
 --------------------------------
 
-The formats suit a geostationary receiver and GPS satellites. The range formats hold for ranges up to 1.34e8 m, the largest value of a position in window 1. The propagation was checked against floating point for circular orbits of radius 1e7 m to 1.3e8 m, within two velocity LSBs. Outside the working ranges a value saturates, so the results stay bounded but are no longer accurate. A start from zeroed RAM gives zero roots and zero words, not an exception.
+The formats suit a geostationary receiver and GPS satellites. The range formats hold for ranges up to 1.34e8 m, the largest value of a position in window 1. For circular orbits of radius 1.7e7 m to 1.3e8 m, at inclinations of 0 to 90 degrees, the reference model's velocity after one tick lies within one LSB of the floating-point Euler step, and no write-back of the propagation saturates. Below about 1.67e7 m the write-backs of the velocity step saturate in every update, each counted in ``SATURATION_COUNT`` with ``SATURATED`` set at every ``UPDATE_DONE``, and the velocity after one tick is several LSBs off (24 LSBs at 1e7 m). A geostationary receiver lies within the range and is not affected. Outside the working ranges a value saturates, so the results stay bounded but are no longer accurate. A start from zeroed RAM gives zero roots and zero words, not an exception.
 
 Accuracy
 --------
@@ -399,7 +404,7 @@ The assembler meets these rules by inserting ``NOP`` operations or the sync flag
 Memory BIST length
 ------------------
 
-The model assumes that ``bist_done`` is high from cycle S + 2,566 on, S being the cycle in which the rising level of ``bist_start`` is sampled between updates. The figure is 10 March C- operations on each of 256 words (2,560 cycles), one guard cycle before and one after the BIST port takes each macro, two cycles of read latency for the last compare, and one cycle to register the result. The memory BIST must match it, or the figure here and in the model must change with it.
+A cycle is named by the ``clk_core`` edge that ends it, and a pin is sampled in cycle X when its register takes it at edge X. With S the cycle in which the rising level of ``bist_start`` is sampled between updates, the block raises ``bist_done`` at edge S + 2,565, so it is high from cycle S + 2,566 on, and the model assumes the same. A tick sampled in cycle S + 2,565 or earlier is an overrun, and one sampled in S + 2,566 or later is not. The figure is 10 March C- operations on each of 256 words (2,560 cycles), one guard cycle before and one after the BIST port takes each macro, two cycles of read latency for the last compare, and one cycle to register the result. The memory BIST must match it, or the figure here and in the model must change with it.
 
 Reference model
 ---------------
