@@ -188,6 +188,13 @@ source flow/hold_endpoints.tcl
 source flow/port_buffers.tcl
 delay_hold_endpoints 0.1 1.5 eco_hold_endpoint
 
+# Where the settings ask for it, the assertion of a domain reset is timed as a data path through the
+# preset and clear arcs, so that setup repair also covers a cleared register's output into an SRAM pin.
+if {[info exists ::reset_assertion_arcs] && $::reset_assertion_arcs} {
+    sta::set_preset_clr_arcs_enabled 1
+    report_worst_slack -max -digits 3
+}
+
 # estimates for the nets that the repair creates or changes
 # The unchanged nets keep their extracted parasitics, read again over the estimates. The estimates are
 # scaled, corner by corner, so that over the existing nets they add up to the extracted wire capacitance.

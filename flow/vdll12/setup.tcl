@@ -20,6 +20,11 @@ set ::clock_leaf_reach 400
 # to 0.45 ns on the estimate.
 set ::clock_balance_target 0.45
 
+# The post-route repair times the reset assertion through preset and clear arcs. On the derivative's
+# global route a cleared bank select reached A_MEN of u_gain0_ram 0.104 ns late by the estimate, through
+# weak gates that the functional paths, 2.3 ns earlier, did not need sized.
+set ::reset_assertion_arcs 1
+
 # decoupling capacitance for the power budget of 32.7 mW
 set ::decap_target_pf 1650
 
