@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, the power review of release 1.1 found R23, the review of the saturation status change request of release 1.3, started before its RTL, found R24 to R33, the review of the 12-channel derivative's plan, before its first routing, found R34 to R40, and the review of the derivative's spare plan, the change R26 and its mapping onto the spares, on the first placement with spares, found R41 to R49, and the metal-only stage's trials on the derivative's routed layouts of release 1.5 found R50 to R54. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan and the requirements later found R13 to R18, the hand-off of release 1.0 and the runs of release 1.1 found R19 to R22, the power review of release 1.1 found R23, the review of the saturation status change request of release 1.3, started before its RTL, found R24 to R33, the review of the 12-channel derivative's plan, before its first routing, found R34 to R40, and the review of the derivative's spare plan, the change R26 and its mapping onto the spares, on the first placement with spares, found R41 to R49, the metal-only stage's trials on the derivative's routed layouts of release 1.5 found R50 to R54, and checks of the delivered blocks found R55 and R56. Each finding below held for the plan as first written. The fix is part of the specification, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - An asynchronous assertion of ``rst_n`` clears core response registers and SRAM address registers between clock edges while the bus slave and the macros sample them.
      - medium
      - ``rst_n`` is asserted as well as released through its synchronizer on ``clk_core``.
-     - bench run ``test=core_reset``; sign-off recovery and removal checks
+     - bench run ``test=core_reset``; sign-off recovery and removal checks of the release; the own check of the assertion paths with preset and clear arcs (``scripts/check_reset_paths.tcl``), from the synchronizer's output and ``bus_hold`` to every SRAM input pin and every data input of the bus slave, at the slow and fast corners on every delivered layout
    * - R16
      - One staging register serves reads and writes of 64-bit words, so a handler that reads between the halves of a write joins its read data to the written word.
      - medium
@@ -282,3 +282,13 @@ The plan was reviewed against the requirements before any design work, by workin
      - high
      - Far sinks move to a copy of their leaf driver at their centre; the derivative pads to 0.45 ns on the repair's estimate, which read the latest sink 0.103 ns early on trial t1.
      - trials t1 and t2 (run record, Release 1.5: spare cells and the metal-only change R26: t2 passed the clock check at 2.624 ns and 0.559 ns); open until a release run passes it
+   * - R55
+     - The BIST pin register and the update control's previous level were both cleared by the core reset, and a request was a rising level between them. A level held high on ``bist_start`` through a core reset, or raised during one, therefore read as a rise after the release, and the run zeroed every RAM that the reset must leave untouched.
+     - high
+     - The pin register follows the pin only once a new core-reset register has seen the pin low out of reset (patch set ``eco/bist_level``).
+     - bench run ``test=bist`` (its reset sequence, which fails without the change)
+   * - R56
+     - Sign-off times recovery and removal at the clear pins, which bound a reset's release only. The assertion's path from a clear pin through the cleared register to an SRAM pin or the bus slave, sampled at the next edge, was timed by no run, since OpenSTA leaves preset and clear arcs out by default.
+     - medium
+     - An own check in ``make signoff`` times these paths with the arcs switched on, at the slow and fast corners on every delivered layout, and fails on a negative slack.
+     - ``scripts/check_reset_paths.tcl`` in ``scripts/signoff.sh``
