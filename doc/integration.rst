@@ -88,7 +88,7 @@ The 25 south pins sit together at the west end of their window (x = 804.96 to 82
 Version 3 of the derivative
 ---------------------------
 
-Release 1.5 builds ``vdll12`` again with 2,652 spare cells in 51 clusters (specification, 12-channel derivative, Spare cells) and then makes the change R26 on that layout in Metal1 to Metal4 and their vias alone: version 3, whose ``ID`` reads 0x5644030C. Only which saturating write-backs count changes: a write-back counts towards ``SATURATION_COUNT`` and ``SATURATED`` when it belongs to no channel, or when its channel was enabled (``ENABLE`` set and ``PRN`` in 1 to 32) in the configuration taken at the tick that started the update (interface, Counted write-backs in version 3). Every register, field, reset value and timing of version 2 stays, and so do the ports, pins, pin order, outline, placement, supply pins and the grid, which sign-off checks against the derivative's database.
+Release 1.5 builds ``vdll12`` again with 2,912 spare cells in 56 clusters (specification, 12-channel derivative, Spare cells) and then makes the change R26 on that layout in Metal1 to Metal4 and their vias alone: version 3, whose ``ID`` reads 0x5644030C. Only which saturating write-backs count changes: a write-back counts towards ``SATURATION_COUNT`` and ``SATURATED`` when it belongs to no channel, or when its channel was enabled (``ENABLE`` set and ``PRN`` in 1 to 32) in the configuration taken at the tick that started the update (interface, Counted write-backs in version 3). Every register, field, reset value and timing of version 2 stays, and so do the ports, pins, pin order, outline, placement, supply pins and the grid, which sign-off checks against the derivative's database.
 
 Software reads the version from ``ID[15:8]``. A driver that accepts 2 must accept 3, and it may then leave a disabled channel's words as they are, since that channel's write-backs no longer count; on version 2 it must give a disabled channel consistent words or read the count as including it. A configuration written while an update runs changes the count from the next tick's update on, never the running one's.
 

@@ -724,32 +724,32 @@ The mix follows what the block's changes have used. Release 1.3's saturation sta
 
    * - cell
      - per cluster
-     - in 51 clusters
+     - in 56 clusters (run d1)
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 3 each
-     - 153 each
+     - 168 each
    * - ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
      - 2 each
-     - 102 each
+     - 112 each
    * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_a22oi_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_antennanp``
      - 1 each
-     - 51 each
+     - 56 each
    * - ``sg13g2_sdfrbpq_1``
      - 2
-     - 102
+     - 112
    * - ``sg13g2_tielo``, one for each spare
      - 26
-     - 1,326
+     - 1,456
 
 A cluster holds 24 gates and 2 flip-flops. Every spare has its own tie cell, which holds all its inputs low, so that using a spare drops one short tie net and no other spare's wiring changes. The script joins every spare to the supplies before it marks the gates and tie cells dont_touch, because ``global_connect`` skips dont_touch cells, and it stops the flow if a spare has a supply pin on no net. The marks keep the repairs from sizing or removing the spares. Their outputs are left open.
 
-The clusters sit over the units whose registers a fix is likely to touch, at the centres of each unit's registers after global placement (k-means over the register places, with seeds spread along the unit's longer side, so that every run gives the same places).
+The clusters sit over the units whose registers a fix is likely to touch, at the centres of each unit's registers after global placement (k-means over the register places, with seeds spread along the unit's longer side, so that every run gives the same places). The counts below are minimums. k-means places a centre by the mean distance, not by the farthest register, so while a register of some unit lies more than the reach from every cluster, the unit with the farthest such register takes one more cluster and its centres are placed again, up to 8 clusters beyond the plan.
 
 .. list-table::
    :header-rows: 1
 
    * - units
-     - clusters
+     - clusters, at least
      - flip-flop clock and reset
    * - each channel
      - 3
@@ -770,11 +770,11 @@ The clusters sit over the units whose registers a fix is likely to touch, at the
      - 2
      - ``clk_core``, core reset
 
-No register of these units lies more than 200 um from the nearest cluster's centre, and the script stops the flow otherwise. In trial s2 the farthest lay 195.0 um away (a register of channel 11), and the other units' farthest registers 86 um (AXI slave) to 192 um (engine). A new net of 200 um carries about 35 fF and 0.4 kOhm by the flow's wire estimate. The SRAM wrappers and the top level are outside the rule. The wrappers' read registers stand at the SRAM pins with about 1 ns of margin on the read path, so a change there leaves no room for a gate, and their farthest register lies 318 um from a cluster. The top level's registers lie within 135 um. A change that needs a register outside the rule or farther from every cluster, or more gates than the clusters within reach hold, is made as a functional ECO with new cells instead.
+No register of these units lies more than 200 um from the nearest cluster's centre, and the script stops the flow otherwise. On run d1 the plan's 51 clusters left a register of the register file 246.8 um from every cluster (channel 0 229.3 um, channel 5 212.3 um, engine 205.2 um), and the register file took three more clusters and channel 5 and the engine one each. The farthest register then lay 194.4 um away (channel 5), and the other units' farthest registers 88.5 um (AXI slave) to 178.8 um (update control). A new net of 200 um carries about 35 fF and 0.4 kOhm by the flow's wire estimate. The SRAM wrappers and the top level are outside the rule. The wrappers' read registers stand at the SRAM pins with about 1 ns of margin on the read path, so a change there leaves no room for a gate, and their farthest register lies 331.5 um from a cluster. The top level's registers lie within 123.5 um. A change that needs a register outside the rule or farther from every cluster, or more gates than the clusters within reach hold, is made as a functional ECO with new cells instead.
 
-The spare flip-flops take their unit's ungated root clock and its domain reset before the tree is built, so they are sinks of the clock tree and loads of the reset tree from the first layout, and the scan stitching takes them into the chains by location like any other register. D is tied low, so each holds 0 and shifts in test. A change that uses one connects D and Q only, and leaves the tree, the skew, the reset tree and the chains as signed off. The price is 102 clock sinks that toggle in every cycle and 102 flip-flops more in the chains.
+The spare flip-flops take their unit's ungated root clock and its domain reset before the tree is built, so they are sinks of the clock tree and loads of the reset tree from the first layout, and the scan stitching takes them into the chains by location like any other register. D is tied low, so each holds 0 and shifts in test. A change that uses one connects D and Q only, and leaves the tree, the skew, the reset tree and the chains as signed off. The price on run d1 is 112 clock sinks that toggle in every cycle and 112 flip-flops more in the chains.
 
-The spares add 2,652 cells and 28,316 um2 (2.7% of the derivative's cell area). The eight chains then hold 1,128 to 1,131 flip-flops, so a shift of the longest takes 45.2 us at 25 MHz.
+On run d1 the spares add 2,912 cells and 31,092 um2. The eight chains then hold 1,129 to 1,131 flip-flops, so a shift of the longest takes 45.2 us at 25 MHz.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
