@@ -123,6 +123,24 @@ class Eco:
                 continue
             return net, driver
 
+    # whether a clock net of the layout lies behind a clock gate, read from the layout's own drivers
+    def layout_gated(self, net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = self.layout.driver.get(net)
+            if driver is None:
+                return False
+            inst = driver[0]
+            master = self.layout.insts[inst]['master']
+            if is_clock_gate(master):
+                return True
+            family = re.sub(r'_\d+$', '', master)
+            if family not in TRANSPARENT or TRANSPARENT[family] not in self.layout.pins[inst]:
+                return False
+            net = self.layout.pins[inst][TRANSPARENT[family]][1]
+        return False
+
     def port_net(self, port):
         for net, record in self.layout.nets.items():
             if port in record['ports']:
@@ -524,8 +542,11 @@ class Eco:
             clock = record['clock']
             if ('clock', clock) not in sources:
                 raise SystemExit(f'eco: no leaf net of {clock} for {cell}')
+            # A register whose gate the resynthesis renamed traces to the root in the old netlist, so an
+            # ungated clock takes only leaf nets that the layout itself shows to be ungated.
             leaves = {net for net in sources[('clock', clock)]
-                      if all(is_sequential(layout.insts[inst]['master']) for inst, _ in layout.loads.get(net, []))}
+                      if all(is_sequential(layout.insts[inst]['master']) for inst, _ in layout.loads.get(net, []))
+                      and (clock.startswith('GATE:') or not self.layout_gated(net))}
             record['clock_net'] = nearest(leaves, point, LEAF_LIMIT)
             reset = record.get('reset')
             if reset is not None and self.new_signature.get(reset, '').startswith('TIE:'):

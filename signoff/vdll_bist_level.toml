@@ -14,9 +14,12 @@ start = "build/flow/results/ihp-sg13g2/vdll/saturation/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # begin of the cells listed by eco/frozen_except.py
 except = [
+  # gates of the old cones left without loads by the cone copy, swept
+  # new registers, each on an existing clock leaf net
+  "bist_low_seen$_DFF_PN0_",
 ]
 # end of the cells listed by eco/frozen_except.py
-reason = "the delivered vdll_top is release 1.3's layout with the BIST request registers' new reset value copied in"
+reason = "the delivered vdll_top is release 1.3's layout with the BIST level change copied in: a new register on an existing clock leaf and the pin register's new cone"
 
 # bounds from the cone copy of the synthesized difference
 [[goal]]
