@@ -83,6 +83,12 @@ set start_gaps [empty_sites]
 source $::env(ECO_EDITS)
 puts "eco: [llength $::eco_new_insts] cells copied"
 
+# edits of the change's own, after the copy
+if {[info exists ::env(ECO_HAND_EDITS)] && $::env(ECO_HAND_EDITS) ne ""} {
+    source $::env(ECO_HAND_EDITS)
+    puts "eco: $::env(ECO_HAND_EDITS) applied"
+}
+
 # room beside each new cell
 # Each new cell takes the nearest run of abutting fill and decap cells that is wide enough, within five rows
 # of its place. Only the cells of that run are removed, and every other cell stays where it is.
@@ -187,6 +193,20 @@ proc place_in_room {inst} {
     fill_gap [expr {$x + $width}] $span_end $y
 }
 
+# the next free instance name PREFIX_N
+# An ECO on an earlier ECO's layout finds that stage's fill and diode names taken.
+proc free_name {prefix} {
+    if {![info exists ::name_next($prefix)]} {
+        set ::name_next($prefix) 0
+    }
+    while {1} {
+        set name ${prefix}_[incr ::name_next($prefix)]
+        if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+            return $name
+        }
+    }
+}
+
 # fill cells over the sites from start to end of the row at y
 # The flow's filler placement cannot be used, since it takes the layout's own fill cells for empty sites.
 proc fill_gap {start end y} {
@@ -195,7 +215,7 @@ proc fill_gap {start end y} {
         set width [$cell getWidth]
         while {$end - $start >= $width} {
             incr ::fill_count
-            set fill [odb::dbInst_create [ord::get_db_block] $cell ECO_FILL_$::fill_count]
+            set fill [odb::dbInst_create [ord::get_db_block] $cell [free_name ECO_FILL]]
             $fill setOrient [dict get $::row_orient $y]
             $fill setLocation $start $y
             $fill setPlacementStatus PLACED
@@ -298,8 +318,14 @@ report_worst_slack -min -digits 3
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay min -digits 3
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
+
+# setup margin
+# The paths of the start keep their held nets, which the resizer cannot change and stops on (ODB-0372), so
+# where the start's worst slack lies below the flow's margin the margin is lowered to just under it.
+set setup_margin [expr {max(0.0, min($::env(SETUP_SLACK_MARGIN), [sta::worst_slack -max] - 0.001))}]
+puts [format "eco: setup margin %.3f ns" $setup_margin]
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin 0.1 -setup_margin [expr {min(0.1, $setup_margin)}]
 
 # hold endpoints that repair_timing leaves, by the project's own delay cells at the pin
 source flow/hold_endpoints.tcl
@@ -636,7 +662,7 @@ for {set round 1} {$round <= 4} {incr round} {
             error "eco: antenna report names $net_name at $pin_name, not found"
         }
         incr diodes
-        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_antenna_$diodes]
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] [free_name eco_antenna]]
         $diode setLocation {*}[[$iterm getInst] getLocation]
         place_in_room $diode
         [$diode findITerm A] connect $net

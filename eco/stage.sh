@@ -29,8 +29,11 @@ fail() {
 bash eco/apply.sh "$name"
 
 # the stage is run again only when one of its inputs changes
+# eco/NAME/edits.tcl, where it exists, holds edits of the change's own, applied after the cone copy
+hand_edits=
+[ -f "eco/$name/edits.tcl" ] && hand_edits=eco/$name/edits.tcl
 stamp=$( (cat "$copy"/rtl/*.sv eco/stage.sh eco/cone_copy.py eco/netlist.py eco/dump.tcl eco/functional.tcl \
-  "eco/$name/registers.txt" flow/config.mk; sha256sum < "$start_results/6_final.odb"; echo "$threads") \
+  "eco/$name/registers.txt" $hand_edits flow/config.mk; sha256sum < "$start_results/6_final.odb"; echo "$threads") \
   | sha256sum | cut -c1-16)
 if [ -f "$work/stage.stamp" ] && [ "$(cat "$work/stage.stamp")" = "$stamp" ] && [ -s "$results/6_final.gds" ]; then
   echo "eco: $results is up to date"
@@ -79,7 +82,7 @@ for file in 3_place.odb 3_place.sdc 5_route.sdc clock_period.txt; do
 done
 script=$flow/objects/ihp-sg13g2/vdll/$variant/functional.tcl
 cp eco/functional.tcl "$script"
-ECO_START=$start_results/6_final ECO_EDITS=$work/edits.tcl ECO_PARASITICS=$parasitics/parasitics \
+ECO_START=$start_results/6_final ECO_EDITS=$work/edits.tcl ECO_HAND_EDITS=$hand_edits ECO_PARASITICS=$parasitics/parasitics \
   make --no-print-directory orfs-run FLOW_VARIANT="$variant" NUM_CORES="$threads" \
   RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=6_0_functional_eco
 [ -s "$results/6_1_fill.odb" ] || fail "eco/functional.tcl wrote no 6_1_fill.odb"
