@@ -119,7 +119,7 @@ Every rising edge of ``clk_ctrl`` is a rising edge of ``clk_core``, so the two a
 Resets
 ------
 
-``rst_n`` clears the core domain and ``s_axi_aresetn`` the control domain. Each is asserted and released through a two-stage synchronizer on ``clk_core``, so no register that feeds the bus slave or an SRAM pin changes between clock edges. The divider has its own synchronizer and is held only while both resets are asserted. After the divider restarts, both domain resets are held for 4 more core cycles, which gives every control-domain register two ``clk_ctrl`` edges in reset. The minimum length of each reset, 16 core cycles, covers the two synchronizer stages, those 4 cycles and the longest pipeline that a reset must clear, with margin. In ``test_mode`` the domain resets come from ``rst_n`` directly.
+``rst_n`` clears the core domain and ``s_axi_aresetn`` the control domain. Each is asserted and released through a two-stage synchronizer on ``clk_core``, so no register that feeds the bus slave or an SRAM pin changes between clock edges. The assertion still clears those registers through their clear pins in the cycle after the synchronizer's edge, and the SRAMs and the slave sample the result at the next edge. Sign-off's recovery and removal checks bound the release only, so these paths, from the core synchronizer's output and from ``bus_hold`` through the reset trees and the cleared registers to every SRAM input pin and every data input of the slave's registers, are timed by a check of the project's own with OpenSTA's preset and clear arcs switched on, at the slow and fast corners on every delivered layout (``scripts/check_reset_paths.tcl``). The bus reset reaches the SRAM pins only through registers of the core domain. The divider's synchronizer is left out, since it asserts in the same cycle as both domain synchronizers and stops ``clk_ctrl``. The divider has its own synchronizer and is held only while both resets are asserted. After the divider restarts, both domain resets are held for 4 more core cycles, which gives every control-domain register two ``clk_ctrl`` edges in reset. The minimum length of each reset, 16 core cycles, covers the two synchronizer stages, those 4 cycles and the longest pipeline that a reset must clear, with margin. In ``test_mode`` the domain resets come from ``rst_n`` directly.
 
 Memories
 --------
@@ -492,14 +492,16 @@ Timing repair
 
 Setup is repaired to 0.2 ns of slack from the clock tree on, so that the worst paths keep margin at the hand-off, and hold repair may not take a path below that margin. Hold is repaired at the endpoint first. An endpoint that misses hold (by the margin of 0.05 ns at the clock tree, 0.1 ns after routing) and has at least 1.5 ns of setup slack gets a delay cell in front of its own pin, up to six in a row, and an output port gets them in front of its buffer. Only the endpoints that cannot take one are left to the resizer's hold repair. That repair delays the first driver on a path whose loads miss hold, and it judges the cost by the best setup slack among those loads, so a register output that feeds a short path and a long one would otherwise slow the long one too.
 
+The derivative's post-route repair (setting ``reset_assertion_arcs``) also times the reset assertion with the preset and clear arcs switched on. Only the paths into the SRAM pins and the bus slave's data inputs stay timed there: the other registers and clock gates that a clear arc reaches are in reset themselves, the ports are low, and the divider's synchronizer stops ``clk_ctrl``, so those paths are set false in the repair's session. On run d1's global route the core reset reached ``A_MEN`` of ``u_gain0_ram`` 0.104 ns late by the estimate, through a cleared ``gain_bank`` and gates that the functional path, 2.3 ns earlier, had left small. With the arcs on and nothing set false, the repair saw -8.99 ns of setup on paths that do not matter and left a functional path at -0.151 ns (run d1, first repair).
+
 Functional ECO
 --------------
 
 A change to a released block is made on the release's repaired routed database, so that the release itself stays rebuildable by ``make`` and the change touches only what it needs. The change's RTL, model and testbench edits stand as patches in ``eco/NAME/``, which ``eco/apply.sh`` applies to a copy of the sources in ``build/eco/NAME/source``, where the test vectors are generated from the patched model. ``eco/stage.sh`` then synthesizes the patched RTL with the release's synthesis settings and copies the difference into the database.
 
-The registers to rebuild are every new register and every register whose next-state function changes when all register outputs are taken as free, which is how the equivalence check compares them. The second kind is listed by name in ``eco/NAME/registers.txt``. For each of them the fan-in cone of the resynthesized netlist is copied gate by gate, buffers aside. A net of the cone is taken from the database wherever the release's netlist has a net of the same structure or of the same function, so that only the gates that differ are added. Functions are compared by simulating both netlists over the same 8,192 input patterns at register outputs, macro outputs and ports (uniform, and biased to one 1 or one 0 in eight), and a candidate pair is taken only once Yosys's SAT solver has proved it equal; a pair that is not proved is left out and the copy is made again. Synthesis builds an unchanged function from other gates where its surroundings changed, so that matching by structure alone copied 560 gates and matching by function copies 229. Gates of the old cones that are left without loads are removed. A new register is a scan flip-flop. Behind a clock gate that the synthesis added for it, it takes an enable multiplexer instead and joins a leaf net of the ungated clock, so that the tree is not changed. It joins the nearest leaf net of its clock with fewer than 8 sinks, and the nearest reset and ``scan_en`` net with room, or a buffer that takes over one load of the nearest full net. It is stitched into the nearest chain, after a register of the same root clock. A net that would pass the fanout limit of 8 with its new loads feeds them through buffers.
+The registers to rebuild are every new register and every register whose next-state function changes when all register outputs are taken as free, which is how the equivalence check compares them. The second kind is listed by name in ``eco/NAME/registers.txt``. For each of them the fan-in cone of the resynthesized netlist is copied gate by gate, buffers aside. A net of the cone is taken from the database wherever the release's netlist has a net of the same structure or of the same function, so that only the gates that differ are added. Functions are compared by simulating both netlists over the same 8,192 input patterns at register outputs, macro outputs and ports (uniform, and biased to one 1 or one 0 in eight), and a candidate pair is taken only once Yosys's SAT solver has proved it equal; a pair that is not proved is left out and the copy is made again. Synthesis builds an unchanged function from other gates where its surroundings changed, so that matching by structure alone copied 560 gates and matching by function copies 229. Gates of the old cones that are left without loads are removed. A new register is a scan flip-flop. Behind a clock gate that the synthesis added for it, it takes an enable multiplexer instead and joins a leaf net of the ungated clock, so that the tree is not changed. It joins the nearest leaf net of its clock with fewer than 8 sinks (for an ungated clock, only a leaf that the layout's own drivers show to be ungated, since the resynthesis may rename a clock gate), and the nearest reset and ``scan_en`` net with room, or a buffer that takes over one load of the nearest full net. It is stitched into the nearest chain, after a register of the same root clock. A net that would pass the fanout limit of 8 with its new loads feeds them through buffers.
 
-New cells are placed at the mean of their neighbours, and each then takes the nearest run of abutting fill and decap cells wide enough for it, within five rows. Only that run is removed, and every other cell keeps its place and size. Every site that the change empties, where a gate was swept or a cell was moved again, gets fill cells, since an empty site between two cells breaks the N-well and implant spacing rules. The sites that the release left empty stay so. Slew, capacitance, fanout, setup and hold are repaired on the new and changed nets, with the unchanged nets held on the release's sign-off extraction and the placement estimates scaled to it, and the cells that the repair adds are placed in the same way. Every net whose pins changed is routed again in an incremental global and detailed routing. A gate over the antenna ratio then gets a diode in the nearest room, and a wide-wire net that the router left open is laid out whole, each in a further routing round. The stage runs on eight threads, so that it repeats exactly.
+New cells are placed at the mean of their neighbours, and each then takes the nearest run of abutting fill and decap cells wide enough for it, within five rows. Only that run is removed, and every other cell keeps its place and size. Every site that the change empties, where a gate was swept or a cell was moved again, gets fill cells, since an empty site between two cells breaks the N-well and implant spacing rules. The sites that the release left empty stay so. Slew, capacitance, fanout, setup and hold are repaired on the new and changed nets, with the unchanged nets held on the release's sign-off extraction and the placement estimates scaled to it, and the cells that the repair adds are placed in the same way. The setup margin is the flow's 0.2 ns, or just under the start's worst slack where that is lower, because the resizer stops on a held net that lies on a path under the margin. New fill and diode names skip those that an earlier ECO on the same layout has taken. Every net whose pins changed is routed again in an incremental global and detailed routing. A gate over the antenna ratio then gets a diode in the nearest room, and a wide-wire net that the router left open is laid out whole, each in a further routing round. The stage runs on eight threads, so that it repeats exactly.
 
 Its own sign-off configuration includes the same limits, points at the patched design and netlist, and freezes the ports, pins, outline, placement and clock tree against the release's database. Its exceptions are written by ``eco/frozen_except.py`` from the cone copy's list of removed gates and new clock sinks, and the stage fails when the committed list differs.
 

@@ -189,9 +189,27 @@ source flow/port_buffers.tcl
 delay_hold_endpoints 0.1 1.5 eco_hold_endpoint
 
 # Where the settings ask for it, the assertion of a domain reset is timed as a data path through the
-# preset and clear arcs, so that setup repair also covers a cleared register's output into an SRAM pin.
+# preset and clear arcs, so that setup repair also covers a cleared register's output into an SRAM pin or
+# the bus slave. The other registers and clock gates that a clear arc reaches are in reset themselves and
+# the ports are low, so those paths are false here. So is every path from the divider's synchronizer, which
+# asserts with both domain resets and stops clk_ctrl.
 if {[info exists ::reset_assertion_arcs] && $::reset_assertion_arcs} {
     sta::set_preset_clr_arcs_enabled 1
+    set flops [get_cells -filter "ref_name =~ sg13g2_*df*" *]
+    set clear_pins [get_pins -of_objects $flops -filter "lib_pin_name == RESET_B"]
+    set slave_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" u_axi_slave.*] \
+        -filter "lib_pin_name == D"]
+    set held_pins {}
+    foreach pin [get_pins -of_objects $flops -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ni {CLK RESET_B} && $pin ni $slave_pins} {
+            lappend held_pins $pin
+        }
+    }
+    set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] \
+        -filter "direction == input && lib_pin_name != CLK"]
+    set_false_path -through $clear_pins -to [concat $held_pins $gate_pins]
+    set_false_path -through $clear_pins -to [all_outputs]
+    set_false_path -from [get_cells -filter "ref_name =~ sg13g2_*df*" u_reset_control.u_divider_sync.synchronized*]
     report_worst_slack -max -digits 3
 }
 

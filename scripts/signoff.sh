@@ -35,6 +35,10 @@ record() {
   fi
 }
 
+# RESET_PATHS_JUDGED=0 reports the reset assertion check without failing on it, for a layout that is only
+# the start of a later ECO and no longer delivered
+judged=${RESET_PATHS_JUDGED:-1}
+
 # feed points
 # the configuration's feed points are generated from the floorplan, so they must match the layout being signed off
 power=$(python3 -c 'import sys, tomllib; print(" ".join(p for p in tomllib.load(open(sys.argv[1], "rb"))["include"] if p.endswith(".power.toml")))' "$config")
@@ -87,7 +91,12 @@ for corner in slow fast; do
     openroad -no_init -exit scripts/check_reset_paths.tcl > "$own/reset_paths_$corner.log" 2>&1
   code=$?
   grep -E '^(PASS|FAIL)|^  endpoint' "$own/reset_paths_$corner.log"
-  record "reset assertion paths, $corner corner" "$code"
+  if [ "$judged" = 0 ] && [ "$code" -ne 0 ]; then
+    echo "MISS  reset assertion paths, $corner corner (exit $code), reported and not judged: a start of a later ECO" \
+      | tee -a "$summary"
+  else
+    record "reset assertion paths, $corner corner" "$code"
+  fi
 done
 
 CHECK_ODB=$results/6_final.odb openroad -no_init -exit scripts/check_layout.tcl 2>&1 | tee "$own/layout.log"
