@@ -14,8 +14,8 @@ start = "build/flow/results/ihp-sg13g2/vdll/vdll12_eco/6_final.odb"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 # the changed nets whose old routes reached Metal5, laid out again below it (eco/metal.sh checks this list)
-except = ["channel_read_data[8]", "net14689", "u_channel_bank.g_channel[4].enabled"]
-reason = "version 3 is the derivative's signed-off layout with spare cells reconnected in Metal1 to Metal4 and their vias, so the base layers, the placement and every wire from Via4 up stay as they are, but for the three changed nets whose old routes reached Metal5 (net14689 is the repair's buffered copy of a register file signal, which a spare gate takes for its nearer pin)"
+except = ["u_channel_bank.g_channel[10].enabled", "u_channel_bank.g_channel[1].enabled", "u_regfile.response_data[8]$_SDFFCE_PN0P__D", "u_regfile.target_count$_DFF_PN0__D_sg13g2_nor3_1_Y_A"]
+reason = "version 3 is the derivative's signed-off layout with spare cells reconnected in Metal1 to Metal4 and their vias, so the base layers, the placement and every wire from Via4 up stay as they are, but for the four changed nets whose old routes reached Metal5 (two channels' enable nets and two nets of the register file's read and count cones)"
 
 # the change's own size, from the reconnection's list of nets to route again
 [[goal]]
@@ -34,12 +34,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the change's own count of nets with new wiring (eco_size.txt): on run release-9's derivative, trial mr7
-# routed 259 nets in its last round (140 changed, 119 held nets over the used spares' pins) and emptied the
-# tie nets of 81 spares and 5 diodes, 345 in all; sign-off counts the nets whose wiring differs
+# the change's own count of nets with new wiring (eco_size.txt): on run d1's derivative the stage routed
+# 238 nets in its last round and emptied 78 tie nets of used spares and diodes, 316 in all; sign-off counts
+# the nets whose wiring differs
 [[goal]]
 figure = "nets_rerouted"
-max = 345
+max = 316
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -21,10 +21,12 @@ except = [
 # end of the cells listed by eco/frozen_except.py
 reason = "the delivered vdll_top is release 1.3's layout with the BIST level change copied in: a new register on an existing clock leaf and the pin register's new cone"
 
-# bounds from the cone copy of the synthesized difference
+# the change's own size (run b1): 5 cells of the cone copy (the new register and 4 gates) and 4 that the
+# repair of the new nets adds (3 fanout buffers, 1 hold buffer), the routing round's antenna diode not
+# counted; 18 nets with new pins and the wide-wire nets that the routing rounds lay out again
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 9
 
 [[goal]]
 figure = "cells_moved"
@@ -32,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 63
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
