@@ -45,3 +45,5 @@ mr6,2026-12-27,fba3166,12,"metal-only stage on release-9's repaired derivative: 
 mr7,2026-12-27,"c67953c, except list of ade5548",12,"metal-only stage on release-9's repaired derivative: 30 of 31 checks passed, record failed (no row); own clock check failed with the base's figures",0.032,0.000,0.045,0,0,1104995,release_1_5.rst
 t1,2026-12-27,e1dcc16 with the padding target at 0.55 ns,12,"post-route repair with far sinks on copies of their leaf drivers: parasitics, slack, clocks and electrical passed; own clock check insertion 2.625 ns, skew 0.649 ns (failed)",0.188,0.000,0.047,0,,,release_1_5.rst
 t2,2026-12-27,e1dcc16,12,"post-route repair with far sinks on copies of their leaf drivers and padding to 0.45 ns: parasitics, slack, clocks and electrical passed; own clock check passed, insertion 2.624 ns, skew 0.559 ns",0.185,0.000,0.045,0,,,release_1_5.rst
+b1,2026-12-27,"711cb2f (base flow and repair), 8d0bf6e (BIST level stage), 9b2b213 (its sign-off)",8,"release 1.2 and 1.3 rebuilt (DEF equal to release-9's) and signed off: vdll SIGNOFF PASS (30), vdll_saturation SIGNOFF PASS (31), own reset check missed on release 1.3 (-0.221 ns into irq); BIST level ECO: 30 checks passed, record failed (no row)",0.152,0.000,0.095,0,0,830052,bist_level.rst
+d1,2026-12-27,"02d1104 (flow), b84c21e (first repair), 95738e1 (second repair)",12,"derivative with the BIST level change and 56 spare clusters; first repair (reset arcs, nothing false) failed setup -0.151 ns and was dropped; second repair: 29 checks passed, record failed (release-8's row); every own script passed",0.083,0.000,0.068,0,0,1095119,bist_level.rst

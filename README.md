@@ -4,7 +4,7 @@ Icefield-VDLL is the vector delay lock loop of a GEO spacecraft GPS receiver. It
 
 <img src="runs/final_layout.png" width="420" alt="routed layout">
 
-Release 1.2 is signed off. Run release-5, `make signoff` from a clean checkout of commit 75b8a16 with an empty `build/`, ended SIGNOFF PASS (29 checks passed, none open) at the slow, typical and fast corners in both modes, every own script passed, and `signoff run signoff/vdll.toml --release` then passed the release bars on the same layout. Release 1.2 draws 22.9 mW on the sustained workload, 24.9% below release 1.1. Release 1.3 adds the saturation status as a functional ECO on release 1.2's layout: run release-7, `make signoff` from a clean checkout of commit d782cfa, ended SIGNOFF PASS on both layouts with every own script passing (see Release 1.3). Release 1.4 adds the 12-channel derivative `vdll12` in an outline of its own, signed off beside both by run release-8 (see 12-channel derivative vdll12).
+Release 1.2 is signed off. Run release-5, `make signoff` from a clean checkout of commit 75b8a16 with an empty `build/`, ended SIGNOFF PASS (29 checks passed, none open) at the slow, typical and fast corners in both modes, every own script passed, and `signoff run signoff/vdll.toml --release` then passed the release bars on the same layout. Release 1.2 draws 22.9 mW on the sustained workload, 24.9% below release 1.1. Release 1.3 adds the saturation status as a functional ECO on release 1.2's layout: run release-7, `make signoff` from a clean checkout of commit d782cfa, ended SIGNOFF PASS on both layouts with every own script passing (see Release 1.3). Release 1.4 adds the 12-channel derivative `vdll12` in an outline of its own, signed off beside both by run release-8 (see 12-channel derivative vdll12). The delivered `vdll_top` is now release 1.3's layout with the BIST level change, a functional ECO that stops a level held on `bist_start` through a reset from starting a memory BIST run, and the reset assertion into the SRAM pins and the bus slave is timed by a check of the project's own (see BIST level change and reset assertion timing).
 
 ## Targets and results
 
@@ -45,7 +45,11 @@ Closed: release 1.3's functional ECO and its sign-off (run release-7); the speci
 
 Closed, release 1.4: the 12-channel derivative `vdll12`, its plan with the derived outline and its review (R34 to R40), its flow settings in `flow/vdll12`, its sign-off and views (run release-8).
 
-Open, release 1.5: the release itself. The derivative with spares misses the clock insertion (2.768 ns) and skew (0.636 ns) targets at the slow corner on run release-9's layout, from the repair's far-sink buffers; trial t2 of the fix passed the clock check (2.624 ns, 0.559 ns) and sign-off's timing checks, and was not signed off in full. The metal-only ECO passed every sign-off check but the record on trial mr7. A release run from a clean clone beside the locked files, then `signoff run signoff/vdll12_enabled.toml --release` and `make views` for the ECO layout (with how its LEF and Liberty differ from the base's) are still to do, and so is the ECO configuration's row in `runs/signoff.csv`.
+Closed, BIST level change and reset assertion timing: the change on both delivered blocks, its bench test, the own check of the reset assertion paths in `make signoff`, the ECO layout of `vdll_top` and a new run of the derivative, each signed off at every target but the record (runs b1 and d1).
+
+Open, BIST level change and reset assertion timing: no `make signoff SIGNOFF_ARGS=--record` of a commit with the change has been made from a clean checkout, so `runs/signoff.csv` has no row for `vdll_bist_level` and the derivative's row is release-8's, and the record check fails on both layouts. Release 1.3's layout keeps its reset assertion miss (-0.221 ns into `irq`), reported and not judged, since it is now only the ECO's start. The derivative's repair sets false, in its own session, every reset assertion path into a register that is in reset itself; those paths are not timed by the own check either. The bus slave's `irq` input and the SRAM pins are the check's endpoints, and no endpoint inside the core domain without a reset is checked.
+
+Open, release 1.5: the release itself. The derivative with spares misses the clock insertion (2.768 ns) and skew (0.636 ns) targets at the slow corner on run release-9's layout, from the repair's far-sink buffers; trial t2 of the fix passed the clock check (2.624 ns, 0.559 ns) and sign-off's timing checks, and was not signed off in full. Run d1, the derivative with the BIST level change and 56 clusters, passed it at 2.546 ns and 0.492 ns and every sign-off check but the record. The metal-only ECO passed every sign-off check but the record on trial mr7. A release run from a clean clone beside the locked files, then `signoff run signoff/vdll12_enabled.toml --release` and `make views` for the ECO layout (with how its LEF and Liberty differ from the base's) are still to do, and so is the ECO configuration's row in `runs/signoff.csv`.
 
 Open, release 1.4: `signoff/pending` is empty. The derivative's die-area window (2,383,000 to 2,432,000 um2) is held by the floorplan check, since the locked limits hold its aspect alone. The better test for a mutant survivor (`eco/vdll12/03_overflow.patch`, which makes the `configuration` run reach a held code-phase carry in every channel and catches mutant 22, `&code_high` stuck at 0 in channel 3's `code_overflow`) came after the release commit: on the later commit the derivative's lock, design, bench, coverage and mutants checks and the gate simulations of trial d3's netlists (its layout is release-8's) pass with it, with `load_pipeline` the only survivor, but run release-8 signed off the twelve runs without it.
 
@@ -94,15 +98,49 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests and the test of the ECO cone copy's match proof (`eco/tests`), the four-state reset check, `signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants`, then for release 1.3 the patched copy's model tests, its four-state reset check, its hand mutants (with the long run to the count's hold at 0xFFFF) and `signoff run signoff/vdll_saturation.toml --only lock,design,bench` (`make eco-test`), the flow through detailed placement with the scan chains stitched (it stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check (outline, utilization, keep-outs, pin sides, macro orientation, region densities, routing layers and the scan chains), and `signoff run --early` on the placed database. For the 12-channel derivative it then runs `signoff run signoff/vdll12.toml --only lock,design,bench` on the patched copy (`make vdll12-function`), its flow through detailed placement with the floorplan check (`make vdll12-check`), and `signoff run --early` on its placed database (`make vdll12-early`). For release 1.5 it runs `signoff run signoff/vdll12_enabled.toml --only lock,design,bench` on the copy patched with the change R26 (`make enabled-function`).
+It runs the model tests and the test of the ECO cone copy's match proof (`eco/tests`), the four-state reset check, `signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants`, then for release 1.3 the patched copy's model tests, its four-state reset check, its hand mutants (with the long run to the count's hold at 0xFFFF) and `signoff run signoff/vdll_saturation.toml --only lock,design,bench`, and for the delivered `vdll_top` `signoff run signoff/vdll_bist_level.toml --only lock,design,bench` (`make eco-test`), the flow through detailed placement with the scan chains stitched (it stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check (outline, utilization, keep-outs, pin sides, macro orientation, region densities, routing layers and the scan chains), and `signoff run --early` on the placed database. For the 12-channel derivative it then runs `signoff run signoff/vdll12.toml --only lock,design,bench` on the patched copy (`make vdll12-function`), its flow through detailed placement with the floorplan check (`make vdll12-check`), and `signoff run --early` on its placed database (`make vdll12-early`). For release 1.5 it runs `signoff run signoff/vdll12_enabled.toml --only lock,design,bench` on the copy patched with the change R26 (`make enabled-function`).
 
-`make signoff` builds release 1.2's layout from a clean checkout, synthesis to GDS and then the post-route repair (`make eco`, which repairs slew, setup and hold on sign-off's own extraction and pads the earliest clock sinks), runs the floorplan check and `signoff run signoff/vdll.toml` on the repaired layout with the project's own checks, and beside that sign-off runs release 1.3's ECO stage (`make eco-saturation`) on the repaired database. It then runs `signoff run signoff/vdll_saturation.toml` and the own checks on the ECO layout. Beside the base's flow, on 6 threads of its own, it builds the 12-channel derivative's layout from its patched sources to GDS with its post-route repair and floorplan check, then the patched copy's model tests and hand mutants of the change R26 (`make enabled-test`) and the metal-only ECO stage on the derivative's repaired database (`make eco-enabled`, `eco/metal.sh`), and then runs `signoff run signoff/vdll12.toml` on the derivative's layout and `signoff run signoff/vdll12_enabled.toml` on the ECO layout, each with the own checks. It fails if any check of the four fails. The own checks cover what the sign-off command does not measure: the scan shift simulation through all 8 chains on the final netlist (`scripts/scan_shift.sh`, Icarus), the four-state reset simulation (`scripts/xcheck_reset.sh`), clock insertion delay and skew and the `scan_en` insertion delay on the extracted layout at each corner (`scripts/check_clock.tcl`), utilization and region densities (`scripts/check_layout.tcl`), nothing on TopMetal2 and the TM2.bR spacing (`scripts/check_tm2.py`), and the IR-drop feed points against the layout (`scripts/power_sources.tcl`, which writes `signoff/vdll.power.toml` and `signoff/vdll12.power.toml`). The SDC sets no clock-path slew limit, so no own clock-slew check is run. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `FLOW_VARIANT` selects the build folder (default `base`).
+`make signoff` builds release 1.2's layout from a clean checkout, synthesis to GDS and then the post-route repair (`make eco`, which repairs slew, setup and hold on sign-off's own extraction and pads the earliest clock sinks), runs the floorplan check and `signoff run signoff/vdll.toml` on the repaired layout with the project's own checks, and beside that sign-off runs release 1.3's ECO stage (`make eco-saturation`) on the repaired database. It then runs `signoff run signoff/vdll_saturation.toml` and the own checks on the ECO layout, and beside them the BIST level change's ECO stage on release 1.3's layout (`make eco-bist-level`), then `signoff run signoff/vdll_bist_level.toml` and the own checks on that layout, the delivered `vdll_top`. Release 1.3's layout is now only that ECO's start, so its reset assertion check is reported and not judged. Beside the base's flow, on 6 threads of its own, it builds the 12-channel derivative's layout from its patched sources to GDS with its post-route repair and floorplan check, then the patched copy's model tests and hand mutants of the change R26 (`make enabled-test`) and the metal-only ECO stage on the derivative's repaired database (`make eco-enabled`, `eco/metal.sh`), and then runs `signoff run signoff/vdll12.toml` on the derivative's layout and `signoff run signoff/vdll12_enabled.toml` on the ECO layout, each with the own checks. It fails if any check of the four fails. The own checks cover what the sign-off command does not measure: the scan shift simulation through all 8 chains on the final netlist (`scripts/scan_shift.sh`, Icarus), the four-state reset simulation (`scripts/xcheck_reset.sh`), clock insertion delay and skew and the `scan_en` insertion delay on the extracted layout at each corner (`scripts/check_clock.tcl`), the reset assertion paths with preset and clear arcs at each corner (`scripts/check_reset_paths.tcl`), utilization and region densities (`scripts/check_layout.tcl`), nothing on TopMetal2 and the TM2.bR spacing (`scripts/check_tm2.py`), and the IR-drop feed points against the layout (`scripts/power_sources.tcl`, which writes `signoff/vdll.power.toml` and `signoff/vdll12.power.toml`). The SDC sets no clock-path slew limit, so no own clock-slew check is run. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `FLOW_VARIANT` selects the build folder (default `base`).
 
-`make views` builds the hand-off views of release 1.3's layout (`VIEWS_VARIANT=base_eco` for release 1.2's) into `build/views`, and those of the 12-channel derivative into `build/views_vdll12` (GDS, LEF abstract, netlists, SPEF at the slow and fast corners, an early and a late Liberty model at each of them, a standalone SDC for each mode), reads each back and compares it with the block's own figures. The integration notes (`doc/integration.rst`) describe them.
+`make views` builds the hand-off views of the delivered `vdll_top`, the BIST level ECO (`VIEWS_VARIANT=saturation` for release 1.3's, `base_eco` for release 1.2's), into `build/views`, and those of the 12-channel derivative into `build/views_vdll12` (GDS, LEF abstract, netlists, SPEF at the slow and fast corners, an early and a late Liberty model at each of them, a standalone SDC for each mode), reads each back and compares it with the block's own figures. The integration notes (`doc/integration.rst`) describe them.
 
 `make power-estimate` (with `POWER_STAGE` 4_cts, 5_1_grt or 6_final) runs the sustained workload on the netlist of a database from the clock tree on and writes the flow's power estimate at the typical corner, the clock network's trace and the breakdown by unit and group into `build/power/` (`scripts/power_estimate.sh`, `scripts/clock_structure.tcl`, `scripts/power_breakdown.py`). It is the flow's estimate for judging a change before routing, not the sign-off figure.
 
-`make vdll12-TARGET` makes the derivative's patched sources (`eco/apply.sh vdll12`) and then TARGET in the flow variant `vdll12` with the settings of `flow/vdll12/` (for example `vdll12-place`, `vdll12-finish`, `vdll12-eco`, `vdll12-images`). Other targets: `make synth`, `floorplan`, `place`, `report-place`, `images` (placement pictures, one coloured by unit), `cts`, `report-cts`, `route`, `finish`, `images-final` and `eco`. `scripts/report_margin.tcl` prints the figures of the release record (driver, slew and hold of `s_axi_rdata[0]`, the two former worst paths, `scan_en` in `shift`) from an extracted layout, one corner a session. Test vectors are regenerated with `python3 tests/cases/gen_vectors.py` and the program ROM with `python3 -m model.assembler`. `build/` may be a link to a folder outside the checkout.
+`make vdll12-TARGET` makes the derivative's patched sources (`eco/apply.sh derivative`: the sets `saturation`, `vdll12` and `bist_level`) and then TARGET in the flow variant `vdll12` with the settings of `flow/vdll12/` (for example `vdll12-place`, `vdll12-finish`, `vdll12-eco`, `vdll12-images`). Other targets: `make synth`, `floorplan`, `place`, `report-place`, `images` (placement pictures, one coloured by unit), `cts`, `report-cts`, `route`, `finish`, `images-final` and `eco`. `scripts/report_margin.tcl` prints the figures of the release record (driver, slew and hold of `s_axi_rdata[0]`, the two former worst paths, `scan_en` in `shift`) from an extracted layout, one corner a session. Test vectors are regenerated with `python3 tests/cases/gen_vectors.py` and the program ROM with `python3 -m model.assembler`. `build/` may be a link to a folder outside the checkout.
+
+## BIST level change and reset assertion timing
+
+A level held high on `bist_start` through a core reset, or raised during one, read as a rising level after the release and started a memory BIST run, which zeroed every RAM that the reset must leave untouched (review R55). From this change the pin register follows the pin only once a new core-reset register has sampled the pin low out of reset, so a request is a rise seen while the core domain runs (interface, Memory BIST). The patch set `eco/bist_level` holds the RTL change, the bench sequence in the `bist` run (which fails without the change with `STATUS` reading 0x0000_0408 after the release and SLVERR on the RAM windows), and `edits.tcl` for the layout. The delivered `vdll_top` is the functional ECO of the change on release 1.3's layout (flow variant `bist_level`, `signoff/vdll_bist_level.toml`), and the derivative's sources are the sets `saturation`, `vdll12` and `bist_level` (`eco/derivative`).
+
+The assertion of each domain reset into the SRAM pins and the bus slave was timed by no run (review R56). `scripts/check_reset_paths.tcl` times it with OpenSTA's preset and clear arcs on, from the core reset synchronizer's output and from `bus_hold` through the reset trees and the cleared registers to every SRAM input pin (1,016) and every data input of the slave's registers (98), on sign-off's extraction, one corner a session, and fails on a negative slack or a group without the paths it must have. `make signoff` runs it on every layout. It failed on release 1.3's layout by 0.221 ns into the slave's `irq`, from registers whose reset hung on a buffer 560 um away, and the BIST level ECO moves those reset pins to their nearest reset leaves. On the derivative it first read -0.104 ns into `A_MEN` of `u_gain0_ram` on the placement estimate, and the derivative's post-route repair now times the assertion paths into the SRAM pins and the slave (specification, Timing repair). The run record "BIST level change and reset assertion timing" gives the runs.
+
+Worst slack of each group, in ns (setup at the slow corner / hold at the fast corner; setup at the fast and hold at the slow corner were all larger):
+
+| layout (run) | core reset to SRAM pins | core reset to slave | bus reset to slave |
+|---|---|---|---|
+| release 1.2 (b1) | +0.866 / +0.814 | +1.503 / +0.932 | +8.154 / +0.723 |
+| release 1.3 (b1), start of the ECO, reported only | +0.858 / +0.818 | -0.221 / +0.930, missed | +8.134 / +0.728 |
+| delivered `vdll_top`, BIST level ECO (b1) | +0.750 / +0.817 | +0.824 / +0.930 | +8.134 / +0.728 |
+| `vdll12` with spares (d1) | +0.396 / +0.920 | +1.572 / +0.643 | +7.311 / +1.065 |
+
+The bus reset reaches no SRAM pin in one cycle, since it passes registers of the core domain first. The divider's synchronizer is left out: it asserts in the same cycle as both domain synchronizers and stops `clk_ctrl`.
+
+| target | limit | delivered `vdll_top` (run b1) | `vdll12` with spares (run d1) |
+|---|---|---|---|
+| setup, slow / typical / fast | slack at least 0 | +0.152 / +2.277 / +2.728 ns | +0.083 / +2.238 / +2.649 ns |
+| hold, slow / typical / fast | slack at least 0 | +0.245 / +0.160 / +0.095 ns | +0.193 / +0.115 / +0.068 ns |
+| clock insertion delay, slow corner | at most 2.7 ns | 2.629 ns (fast 1.120 ns) | 2.546 ns (fast 1.084 ns) |
+| clock skew, slow corner | at most 0.6 ns | 0.541 ns (fast 0.238 ns) | 0.492 ns (fast 0.203 ns) |
+| `scan_en` insertion delay, slow corner | at most 2.5 ns | 2.382 ns (fast 0.953 ns) | 2.069 ns (fast 0.852 ns) |
+| update, tick to load | at most 6,000 cycles | 3,089 | 4,473, at most 4,474 |
+| power, typical corner, workload | 24.4 mW (8 channels), 34.3 mW (12) | 23.11 mW (clock network 7.33) | 31.53 mW (clock network 10.42) |
+| static IR drop | 3% per rail | 0.854 mV | 0.755 mV |
+| DRC, LVS, antenna | clean, no waiver | clean | clean |
+| coverage and mutants | sign-off's bars | lines 99.21%, branches 98.52%, mutants 96.7% (control 95.0%) | lines 99.27%, branches 98.63%, mutants 96.7% (control 100%) |
+| frozen against release 1.3 | ports, pins, pin order, outline, placement, clock tree | passed; 9 cells added (goal at most 9), none moved, removed or resized, 63 nets rerouted (goal at most 63) | |
+| record | within 2% of `runs/signoff.csv` | failed: no row for the new configuration | failed: cell area, power, excepted endpoints and setup differ from release-8's row |
+
+Every own script passed on both layouts: scan shift through all 8 chains, four-state reset simulation, clock check and reset assertion check at both corners, densities, TopMetal2, feed points. Sign-off passed every check on both but the record, which only a `make signoff SIGNOFF_ARGS=--record` run from a clean checkout writes; that run has not been made. `make views` on the delivered `vdll_top` built and read back its views (33 of 33 comparisons passed); its LEF and Liberty were not compared with release 1.3's. The derivative's spare clusters are 56 (2,912 cells, 31,092 um2, farthest control register 194.4 um), since the plan's 51 now are minimums (specification, Spare cells).
 
 ## 12-channel derivative vdll12
 
