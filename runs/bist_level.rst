@@ -94,3 +94,16 @@ Sign-off of run d1's repaired derivative (``signoff/vdll12.toml``): every check 
      - +7.311 / +1.065
 
 Not run: a ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, so the record fails on both new layouts; a comparison of the ECO layout's LEF and Liberty with release 1.3's.
+
+Trial mr8: the change R26 on run d1's derivative
+------------------------------------------------
+
+``eco/metal.sh enabled vdll12_eco 4 vdll12_enabled`` first stopped at its check of the ``[frozen]`` exceptions, since on the new base other changed nets reach Metal5 (the enable nets of channels 1 and 10 and two nets of the register file's read and count cones), and then ran through with them listed: 58 spare gates, 8 diodes, 238 nets routed in the fourth round and 78 tie nets emptied. Its sign-off was stopped after five checks had failed on one combinational loop:
+
+.. code-block:: text
+
+   fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (place14323, place14324, spare_channel2_0_buf_4_0)
+   fail registers: 14 of 8940 registers' next states differ from the synthesised netlist: u_regfile.response_data[0], ...
+   fail final/test=workload,vectors=vectors: fails from seed1, seed2, seed3, ones: BENCH FAIL: ID read gave 5644ab3d response 00
+
+``place14324`` and ``place14323`` are the repair's buffer chain of a register file net. The spare map moved ``place14324``, an old load of that net, behind the spare buffer and fed the spare buffer from ``net14321``, the chain's own output, which it had picked as the nearest buffered copy. The map must not take a copy that lies downstream of a load it moves. That fix was not made in this run.

@@ -49,7 +49,7 @@ Closed, BIST level change and reset assertion timing: the change on both deliver
 
 Open, BIST level change and reset assertion timing: no `make signoff SIGNOFF_ARGS=--record` of a commit with the change has been made from a clean checkout, so `runs/signoff.csv` has no row for `vdll_bist_level` and the derivative's row is release-8's, and the record check fails on both layouts. Release 1.3's layout keeps its reset assertion miss (-0.221 ns into `irq`), reported and not judged, since it is now only the ECO's start. The derivative's repair sets false, in its own session, every reset assertion path into a register that is in reset itself; those paths are not timed by the own check either. The bus slave's `irq` input and the SRAM pins are the check's endpoints, and no endpoint inside the core domain without a reset is checked.
 
-Open, release 1.5: the release itself. The derivative with spares misses the clock insertion (2.768 ns) and skew (0.636 ns) targets at the slow corner on run release-9's layout, from the repair's far-sink buffers; trial t2 of the fix passed the clock check (2.624 ns, 0.559 ns) and sign-off's timing checks, and was not signed off in full. Run d1, the derivative with the BIST level change and 56 clusters, passed it at 2.546 ns and 0.492 ns and every sign-off check but the record. The metal-only ECO passed every sign-off check but the record on trial mr7. A release run from a clean clone beside the locked files, then `signoff run signoff/vdll12_enabled.toml --release` and `make views` for the ECO layout (with how its LEF and Liberty differ from the base's) are still to do, and so is the ECO configuration's row in `runs/signoff.csv`.
+Open, release 1.5: the release itself. The derivative with spares misses the clock insertion (2.768 ns) and skew (0.636 ns) targets at the slow corner on run release-9's layout, from the repair's far-sink buffers; trial t2 of the fix passed the clock check (2.624 ns, 0.559 ns) and sign-off's timing checks, and was not signed off in full. Run d1, the derivative with the BIST level change and 56 clusters, passed it at 2.546 ns and 0.492 ns and every sign-off check but the record. The metal-only stage on d1's layout (trial mr8: 58 spare gates, 8 diodes, 316 nets with new wiring) fails sign-off: the spare map moved an old load, the repair's buffer `place14324`, behind the spare buffer `spare_channel2_0_buf_4_0`, whose input it took from `net14321`, the output of the buffer chain that `place14324` heads. The loop fails the structure, equivalence, constraint, gate-simulation and RTL checks. `eco/spare_map.py` must not feed a spare buffer from a copy downstream of a load that it moves; that fix and the stage's rerun are still to do, so `make signoff` fails on the ECO configuration until then. The metal-only ECO passed every sign-off check but the record on trial mr7. A release run from a clean clone beside the locked files, then `signoff run signoff/vdll12_enabled.toml --release` and `make views` for the ECO layout (with how its LEF and Liberty differ from the base's) are still to do, and so is the ECO configuration's row in `runs/signoff.csv`.
 
 Open, release 1.4: `signoff/pending` is empty. The derivative's die-area window (2,383,000 to 2,432,000 um2) is held by the floorplan check, since the locked limits hold its aspect alone. The better test for a mutant survivor (`eco/vdll12/03_overflow.patch`, which makes the `configuration` run reach a held code-phase carry in every channel and catches mutant 22, `&code_high` stuck at 0 in channel 3's `code_overflow`) came after the release commit: on the later commit the derivative's lock, design, bench, coverage and mutants checks and the gate simulations of trial d3's netlists (its layout is release-8's) pass with it, with `load_pipeline` the only survivor, but run release-8 signed off the twelve runs without it.
 
