@@ -47,7 +47,7 @@ Release 1.3 is release 1.2's layout with the saturation status added by a functi
 BIST level change
 -----------------
 
-The delivered ``vdll_top`` is release 1.3's layout with the BIST level change, made by a functional ECO (run b1): a level that is already high on ``bist_start`` when the core domain leaves reset, or that rises while it is in reset, no longer requests a memory BIST run (interface, Memory BIST). A test program that raises ``bist_start`` and leaves it high still gets its one run. Registers, version and ports are release 1.3's. The layout adds 9 cells, moves none, and routes 63 nets again. Setup and hold at the slow corner are +0.152 ns and +0.245 ns, clock insertion and skew 2.629 ns and 0.541 ns, ``scan_en`` insertion 2.382 ns, power 23.11 mW and IR drop 0.854 mV. The 12-channel derivative carries the same change in its RTL.
+The delivered ``vdll_top`` is release 1.3's layout with the BIST level change, made by a functional ECO (run b1): a level that is already high on ``bist_start`` when the core domain leaves reset, or that rises while it is in reset, no longer requests a memory BIST run (interface, Memory BIST). A test program that raises ``bist_start`` and leaves it high still gets its one run. Registers, version and ports are release 1.3's. The layout adds 9 cells, moves none, and routes 63 nets again. The LEF abstract is release 1.3's byte for byte, and the Liberty models keep its pins and arcs, with ``bist_start``'s setup and hold at the slow corner 0.130 ns and 0.176 ns larger, since the pin now passes a gate before its register. Every other value moved by at most 0.030 ns. Setup and hold at the slow corner are +0.152 ns and +0.245 ns, clock insertion and skew 2.629 ns and 0.541 ns, ``scan_en`` insertion 2.382 ns, power 23.11 mW and IR drop 0.854 mV. The 12-channel derivative carries the same change in its RTL.
 
 12-channel derivative
 ---------------------

@@ -93,7 +93,9 @@ Sign-off of run d1's repaired derivative (``signoff/vdll12.toml``): every check 
      - +1.572 / +0.643
      - +7.311 / +1.065
 
-Not run: a ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, so the record fails on both new layouts; a comparison of the ECO layout's LEF and Liberty with release 1.3's.
+The views of the ECO layout (``scripts/views.sh bist_level``) and of release 1.3's (``scripts/views.sh saturation``) each passed 33 of 33 read-back comparisons. The LEF files are equal. The Liberty values moved by at most 0.176 ns, all in ``bist_start``'s setup and hold; the largest elsewhere is 0.030 ns (``scan_out[4]``).
+
+Not run: a ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, so the record fails on both new layouts.
 
 Trial mr8: the change R26 on run d1's derivative
 ------------------------------------------------

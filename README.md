@@ -140,7 +140,7 @@ The bus reset reaches no SRAM pin in one cycle, since it passes registers of the
 | frozen against release 1.3 | ports, pins, pin order, outline, placement, clock tree | passed; 9 cells added (goal at most 9), none moved, removed or resized, 63 nets rerouted (goal at most 63) | |
 | record | within 2% of `runs/signoff.csv` | failed: no row for the new configuration | failed: cell area, power, excepted endpoints and setup differ from release-8's row |
 
-Every own script passed on both layouts: scan shift through all 8 chains, four-state reset simulation, clock check and reset assertion check at both corners, densities, TopMetal2, feed points. Sign-off passed every check on both but the record, which only a `make signoff SIGNOFF_ARGS=--record` run from a clean checkout writes; that run has not been made. `make views` on the delivered `vdll_top` built and read back its views (33 of 33 comparisons passed); its LEF and Liberty were not compared with release 1.3's. The derivative's spare clusters are 56 (2,912 cells, 31,092 um2, farthest control register 194.4 um), since the plan's 51 now are minimums (specification, Spare cells).
+Every own script passed on both layouts: scan shift through all 8 chains, four-state reset simulation, clock check and reset assertion check at both corners, densities, TopMetal2, feed points. Sign-off passed every check on both but the record, which only a `make signoff SIGNOFF_ARGS=--record` run from a clean checkout writes; that run has not been made. `make views` on the delivered `vdll_top` built and read back its views (33 of 33 comparisons passed), and so did `scripts/views.sh saturation` on release 1.3's layout of run b1. The LEF is byte for byte release 1.3's. The Liberty models keep its pins, arcs and table sizes; their values moved by 0.9 ps at the median at the slow corner and 0.3 ps at the fast corner, and by at most 0.176 ns, in the hold of `bist_start` at the slow corner (its setup by 0.130 ns), since the pin now passes a gate with the new register's output before its register. The derivative's spare clusters are 56 (2,912 cells, 31,092 um2, farthest control register 194.4 um), since the plan's 51 now are minimums (specification, Spare cells).
 
 ## 12-channel derivative vdll12
 
