@@ -314,7 +314,7 @@ For channel c the loop forms, with S the satellite's position and R the receiver
 3. The difference d = S − R scaled by 2^-E with the add-E flag, so that d 2^-E y3 / 16 is the line of sight.
 4. The predicted range sqrt(m) 2^(E+4) + bias − satellite clock term. sqrt(m) = m y3 is formed alongside y3, and 2^(E+8) is made by the divider (2^47 / 2^(39−E)) while the Newton steps run.
 5. The predicted range rate (Vs − Vr) · d 2^-E y3 / 16 + drift − satellite clock rate, its dot product being formed before y3 is known.
-6. The replica range integrated with the word applied over the last tick, replica range += (nominal code word − applied code word) × replica range step. The difference is first written back as a scratch word at 2^-16 and then multiplied, so that write-back saturates, and counts in ``SATURATION_COUNT``, when the two words lie more than 2^31 apart, for example an applied word below 0 beside a nominal word near 2^31.
+6. The replica range integrated with the word applied over the last tick, replica range += (nominal code word − applied code word) × replica range step. The difference is first written back as a scratch word at 2^-16 and then multiplied. The applied word enters the difference through window 2 (Function chapter, Operands), so a word of 2^31 or more enters as 2^31 − 1. The write-back saturates, and counts in ``SATURATION_COUNT``, when the nominal word less the applied word so taken lies outside −2^31 to 2^31 − 1, for example with an applied word of −2^31 beside a nominal word of 2^20.
 7. The code rate word and the carrier rate word, both rounded to integers and written over the rate bus. The rate term is not taken from the stored predicted range rate. Each gain multiplies the geometric range rate G and the clock term C = drift − satellite clock rate separately, each through window 0 for the code word and through window 1 for the carrier word (Function chapter, Operands):
 
    - code rate word = nominal code word + code rate gain × w0(G) + code rate gain × w0(C) + code range gain × w2(range offset)
