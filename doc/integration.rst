@@ -3,7 +3,7 @@ Integration notes
 
 Icefield-VDLL is handed to chip integration as one hard block, ``vdll_top``, of 1,671.36 x 1,202.04 um on IHP SG13G2. It contains five single-port SRAMs, has one supply pair on TopMetal1 and 150 signal pins, and leaves TopMetal2 to the chip.
 
-The figures come from run release-5 (commit 75b8a16, release 1.2), which is signed off, unless another run is named.
+The delivered ``vdll_top`` is release 1.3's layout with the BIST level change (see BIST level change). The figures come from run release-5 (commit 75b8a16, release 1.2), unless another run is named. Run release-10 (commit 258163f) rebuilt release 1.2's layout byte for byte and signed it off again, beside release 1.3's, the delivered ``vdll_top`` and ``vdll12``.
 
 Release 1.3
 -----------
@@ -47,18 +47,18 @@ Release 1.3 is release 1.2's layout with the saturation status added by a functi
 BIST level change
 -----------------
 
-The delivered ``vdll_top`` is release 1.3's layout with the BIST level change, made by a functional ECO (run b1): a level that is already high on ``bist_start`` when the core domain leaves reset, or that rises while it is in reset, no longer requests a memory BIST run (interface, Memory BIST). A test program that raises ``bist_start`` and leaves it high still gets its one run. Registers, version and ports are release 1.3's. The layout adds 9 cells, moves none, and routes 63 nets again. The LEF abstract is release 1.3's byte for byte, and the Liberty models keep its pins and arcs, with ``bist_start``'s setup and hold at the slow corner 0.130 ns and 0.176 ns larger, since the pin now passes a gate before its register. Every other value moved by at most 0.030 ns. Setup and hold at the slow corner are +0.152 ns and +0.245 ns, clock insertion and skew 2.629 ns and 0.541 ns, ``scan_en`` insertion 2.382 ns, power 23.11 mW and IR drop 0.854 mV. The 12-channel derivative carries the same change in its RTL.
+The delivered ``vdll_top`` is release 1.3's layout with the BIST level change, made by a functional ECO and signed off by run release-10 (commit 258163f): a level that is already high on ``bist_start`` when the core domain leaves reset, or that rises while it is in reset, no longer requests a memory BIST run (interface, Memory BIST). A test program that raises ``bist_start`` and leaves it high still gets its one run. Registers, version and ports are release 1.3's. The layout adds 9 cells, moves none, and routes 63 nets again. The LEF abstract is release 1.3's byte for byte, and the Liberty models keep its pins and arcs, with ``bist_start``'s setup and hold at the slow corner 0.130 ns and 0.176 ns larger, since the pin now passes a gate before its register. Every other value moved by at most 0.030 ns, and the views pass the same 33 read-back comparisons. Setup and hold at the slow corner are +0.152 ns and +0.245 ns, hold at the fast corner +0.095 ns, clock insertion and skew 2.629 ns and 0.541 ns, ``scan_en`` insertion 2.382 ns, power 23.11 mW and IR drop 0.854 mV. The scan chains hold 831 to 834 flip-flops, and 854 in chain 3. The 12-channel derivative carries the same change in its RTL.
 
 12-channel derivative
 ---------------------
 
-``vdll12`` is a second hard block with release 1.3's function at 12 channels: the same ports, registers (``ID`` reads 0x5644020C), SRAMs, clocks and modes, in a larger outline. It is an alternative to release 1.3's block, not a block beside it, and its views carry the same module name ``vdll_top``. It was signed off by run release-8 (commit 930fbde), and its views are built into ``build/views_vdll12`` by ``make views``.
+``vdll12`` is a second hard block with the delivered ``vdll_top``'s function at 12 channels: the same ports, registers (``ID`` reads 0x5644020C), SRAMs, clocks and modes, in a larger outline. It is an alternative to ``vdll_top``, not a block beside it, and its views carry the same module name ``vdll_top``. Its layout carries 2,912 spare cells in 56 clusters for later metal-only changes. It is signed off by run release-10 (commit 258163f), and its views are built into ``build/views_vdll12`` by ``make views``.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - ``vdll12`` (run release-8)
+     - ``vdll12`` (run release-10)
    * - die
      - (0, 0) to (1,830.24, 1,315.44) um, 2,407,571 um2
    * - core
@@ -74,17 +74,17 @@ The delivered ``vdll_top`` is release 1.3's layout with the BIST level change, m
    * - supply pins
      - TopMetal1 stripes, 4 um wide, one of each net every 75.6 um, as in the base; nothing on TopMetal2
    * - clock insertion and skew, slow corner
-     - 2.509 ns, 0.521 ns (fast corner 1.063 ns, 0.204 ns)
+     - 2.546 ns, 0.492 ns (fast corner 1.084 ns, 0.203 ns)
    * - ``scan_en`` insertion, slow and fast corner
-     - 1.806 ns, 0.776 ns
+     - 2.069 ns, 0.852 ns
    * - scan chains
-     - 8 chains of 1,115 to 1,119 flip-flops, a shift of 44.8 us at 25 MHz
+     - 8 chains of 1,129 to 1,131 flip-flops, the spare flip-flops among them, a shift of 45.2 us at 25 MHz
    * - power on the 12-channel workload, typical corner
-     - 28.93 mW
+     - 31.53 mW
    * - static IR drop
-     - 0.441 mV
+     - 0.755 mV
    * - Liberty models
-     - an early and a late model at each corner, as for release 1.3; the earliest clock-to-output of ``s_axi_rdata[0]`` into 0.55 pF at the fast corner is 1.3763 ns in the early model and 1.3766 ns on the layout, and the views pass the same 33 read-back comparisons
+     - an early and a late model at each corner, as for ``vdll_top``. The views pass 29 of the 33 read-back comparisons. The early models give ``clk_ctrl_out`` 1.3 to 1.4 ps earlier than the layout at both corners, against a tolerance of 1 ps, so a chip that times hold against that clock must allow for the difference
 
 The port budgets, drivers and loads, resets, scan and BIST rules of the sections below hold for ``vdll12`` unchanged. The update takes 4,473 cycles at 12 channels, so ``UPDATE_DONE`` comes later after each tick than in ``vdll_top``, and a processor that reads the new residuals must wait for it rather than for a fixed time.
 
@@ -93,7 +93,7 @@ The 25 south pins sit together at the west end of their window (x = 804.96 to 82
 Version 3 of the derivative
 ---------------------------
 
-Release 1.5 builds ``vdll12`` again with 2,912 spare cells in 56 clusters (specification, 12-channel derivative, Spare cells) and then makes the change R26 on that layout in Metal1 to Metal4 and their vias alone: version 3, whose ``ID`` reads 0x5644030C. Only which saturating write-backs count changes: a write-back counts towards ``SATURATION_COUNT`` and ``SATURATED`` when it belongs to no channel, or when its channel was enabled (``ENABLE`` set and ``PRN`` in 1 to 32) in the configuration taken at the tick that started the update (interface, Counted write-backs in version 3). Every register, field, reset value and timing of version 2 stays, and so do the ports, pins, pin order, outline, placement, supply pins and the grid, which sign-off checks against the derivative's database.
+Release 1.5 makes the change R26 on the derivative's layout with its spare cells (specification, 12-channel derivative, Spare cells) in Metal1 to Metal4 and their vias alone: version 3, whose ``ID`` reads 0x5644030C. Only which saturating write-backs count changes: a write-back counts towards ``SATURATION_COUNT`` and ``SATURATED`` when it belongs to no channel, or when its channel was enabled (``ENABLE`` set and ``PRN`` in 1 to 32) in the configuration taken at the tick that started the update (interface, Counted write-backs in version 3). Every register, field, reset value and timing of version 2 stays, and so do the ports, pins, pin order, outline, placement, supply pins and the grid, which sign-off checks against the derivative's database.
 
 Software reads the version from ``ID[15:8]``. A driver that accepts 2 must accept 3, and it may then leave a disabled channel's words as they are, since that channel's write-backs no longer count; on version 2 it must give a disabled channel consistent words or read the count as including it. A configuration written while an update runs changes the count from the next tick's update on, never the running one's.
 

@@ -95,7 +95,77 @@ Sign-off of run d1's repaired derivative (``signoff/vdll12.toml``): every check 
 
 The views of the ECO layout (``scripts/views.sh bist_level``) and of release 1.3's (``scripts/views.sh saturation``) each passed 33 of 33 read-back comparisons. The LEF files are equal. The Liberty values moved by at most 0.176 ns, all in ``bist_start``'s setup and hold; the largest elsewhere is 0.030 ns (``scan_out[4]``).
 
-Not run: a ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, so the record fails on both new layouts.
+Run release-10: sign-off from a clean checkout
+----------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` ran on a clean clone of commit 258163f beside the locked files, with ``build/`` a link to an empty folder, and ended with exit 0 after 11,778 s (3 h 16 min). Nothing was committed into the clone while it ran. Every layout came out equal to the earlier run's:
+
+.. list-table:: DEF digests (SHA-256, first 16 digits)
+   :header-rows: 1
+
+   * - layout
+     - run release-10
+     - equal to
+   * - release 1.2, repaired
+     - 849ec43f34a7ba7b
+     - release-9, b1
+   * - release 1.3
+     - 4045a7afa2a0eaa2
+     - release-9, b1
+   * - delivered ``vdll_top``
+     - 627d243614710a0f
+     - b1 (GDS digest by ``scripts/gds_digest.py`` equal too)
+   * - ``vdll12`` before and after its repair
+     - 93d28a4a46fc290c, 9fb463862b8edbba
+     - d1
+
+.. code-block:: text
+
+   SIGNOFF PASS vdll: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS vdll_saturation: 30 passed; not applicable: rebuilt, levels, faults, record
+   MISS  reset assertion paths, slow corner (exit 1), reported and not judged: a start of a later ECO
+   SIGNOFF PASS vdll_bist_level: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS vdll12: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   release 1.2 flow and sign-off exit 0, release 1.3 ECO and sign-off exit 0, bist_level ECO and sign-off exit 0, vdll12 flow and sign-off exit 0
+
+The record check reads N/A in a run that writes the record. The run wrote the rows of ``vdll_bist_level`` and replaced those of ``vdll12``, and left the rows of ``vdll`` and ``vdll_saturation`` as they were. The release bars, ``signoff run --release`` with ``--out`` folders of their own in the same clone, then judged the record against the new rows:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vdll_bist_level: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vdll12: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own script passed on all four layouts, but the reset assertion check on release 1.3's layout, which is reported and not judged. Since the layouts equal those of runs b1 and d1, every figure under Results above stands for run release-10 too.
+
+.. list-table:: Record check
+   :header-rows: 1
+
+   * - configuration
+     - before (runs b1 and d1)
+     - run release-10
+   * - ``vdll_bist_level``
+     - failed, no row
+     - row written, record passed in the release bars
+   * - ``vdll12``
+     - failed against release-8's row: cell area 1,095,119 against 1,062,043 um2, power 31.53 against 28.93 mW, setup +0.083 against +0.329 ns, 14,512 against 14,284 excepted endpoints
+     - row replaced with run release-10's figures, record passed in the release bars
+
+The two steps of ``make views`` ran by hand in the clone while the derivative's sign-off ran. ``vdll_top``'s views passed 33 of 33 read-back comparisons and equal run b1's byte for byte. ``vdll12``'s passed 29 of 33:
+
+.. code-block:: text
+
+   FAIL  forwarded_fall_early_clk_ctrl_out_slow_ns  model 2.0816  (block 2.0830, within 0.001)
+   FAIL  forwarded_rise_early_clk_ctrl_out_slow_ns  model 2.1666  (block 2.1679, within 0.001)
+   FAIL  forwarded_fall_early_clk_ctrl_out_fast_ns  model 0.8700  (block 0.8713, within 0.001)
+   FAIL  forwarded_rise_early_clk_ctrl_out_fast_ns  model 0.8980  (block 0.8993, within 0.001)
+
+The late comparisons of the same figures pass within their 5 ps. The read-back of 2.1666 ns is the model's rising table at 15.9 fF (10 fF of load and the pin's 5.9 fF), read linearly between its first two points (2.15622 ns at 1 fF and 2.28587 ns at 187.2 fF). An OpenSTA session on the views' netlist and slow extraction, with the model's constraints and the parasitics read again after each ``set_load``, timed the layout at 2.15962 ns with no load, 2.16046 ns at 1 fF, 2.16793 ns at 10 fF, 2.29026 ns at 181.3 fF and 2.29420 ns at 187.2 fF. The writer's table thus lies 3.4 to 4.2 ps below the layout at its first point and 4.4 to 8.3 ps below it at its second. Read without timing the new load again, the same session gave 2.15962 ns for every load up to 5 fF and 2.28536 ns at 187.2 fF, close to the table's second point. Why the writer's values differ was not settled, and the views were not changed. ``vdll_top``'s forwarded clock reads 0.9 ps early in the same comparison.
+
+``scripts/report_margin.tcl``, a session a corner on the views' extractions: ``vdll_top`` accumulator loop +2.255 ns at the slow corner (``accumulator[64]``), ``s_axi_rdata[0]`` slew 0.453 ns into 0.554 pF at the slow corner and output hold +0.361 ns at the fast corner; ``vdll12`` accumulator loop +2.406 ns (``accumulator[63]``), ``s_axi_rdata[0]`` slew 0.468 ns into 0.559 pF and output hold +0.277 ns.
+
+Not run in release-10: the change R26, which stays outside ``make signoff``.
 
 Trial mr8: the change R26 on run d1's derivative
 ------------------------------------------------

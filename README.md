@@ -4,58 +4,57 @@ Icefield-VDLL is the vector delay lock loop of a GEO spacecraft GPS receiver. It
 
 <img src="runs/final_layout.png" width="420" alt="routed layout">
 
-Release 1.2 is signed off. Run release-5, `make signoff` from a clean checkout of commit 75b8a16 with an empty `build/`, ended SIGNOFF PASS (29 checks passed, none open) at the slow, typical and fast corners in both modes, every own script passed, and `signoff run signoff/vdll.toml --release` then passed the release bars on the same layout. Release 1.2 draws 22.9 mW on the sustained workload, 24.9% below release 1.1. Release 1.3 adds the saturation status as a functional ECO on release 1.2's layout: run release-7, `make signoff` from a clean checkout of commit d782cfa, ended SIGNOFF PASS on both layouts with every own script passing (see Release 1.3). Release 1.4 adds the 12-channel derivative `vdll12` in an outline of its own, signed off beside both by run release-8 (see 12-channel derivative vdll12). The delivered `vdll_top` is now release 1.3's layout with the BIST level change, a functional ECO that stops a level held on `bist_start` through a reset from starting a memory BIST run, and the reset assertion into the SRAM pins and the bus slave is timed by a check of the project's own (see BIST level change and reset assertion timing).
+Two blocks are delivered. `vdll_top` is release 1.3's layout with the BIST level change, a functional ECO that stops a level held on `bist_start` through a reset from starting a memory BIST run. `vdll12` is the 12-channel derivative, built with spare cells and the same change in an outline of its own. Both are signed off by run release-10, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` from a clean checkout of commit 258163f with an empty `build/`. It ended SIGNOFF PASS on each of the four layouts that it builds and judges (release 1.2's, release 1.3's, the delivered `vdll_top` and `vdll12`). Every own script passed but the reset assertion check on release 1.3's layout, which is reported and not judged (see BIST level change and reset assertion timing), and the run wrote their rows into `runs/signoff.csv`. `signoff run --release` then passed the release bars on the same layouts of the delivered `vdll_top` (SIGNOFF PASS, 31 checks) and of `vdll12` (SIGNOFF PASS, 30 checks), the record among them. Later commits change documents and run records only. Release 1.5, the metal-only change R26 on the derivative, is not signed off (see Release 1.5).
 
 ## Targets and results
 
-Every figure below comes from run release-5 (release 1.2) unless the row names another run.
+Every figure comes from run release-10 unless the row names another run. Timing is on sign-off's extraction with 5% OCV, and the clock, `scan_en` and reset assertion figures come from the project's own checks on the same extraction.
 
-| target | limit | measured |
-|---|---|---|
-| core clock, slow corner | 7.27 ns, slack at least 0 | +0.230 ns slow, +2.271 ns typical, +2.727 ns fast, extracted, 5% OCV; TNS 0 |
-| hold, every corner | slack at least 0 | +0.243 ns slow, +0.158 ns typical, +0.097 ns fast |
-| accumulator loop, no multicycle path or retiming | slack at least 0 | +2.255 ns at the slow corner, worst into any bit (`accumulator[64]`), +2.696 ns from bit 0 to bit 63, on the sign-off slow extraction with the SDC derates, in an OpenROAD session of its own (`scripts/report_margin.tcl`) |
-| clock insertion delay, slow corner | at most 2.7 ns | 2.638 ns, extracted (own check); fast corner 1.123 ns |
-| clock skew, slow corner, SRAM clock pins included | at most 0.6 ns | 0.542 ns, extracted (own check); fast corner 0.237 ns |
-| clock-pin slew, typical corner | at most 150 ps (sign-off) | 104 ps |
-| update, tick to load | at most 6,000 cycles | 3,089 cycles (bench workload, 8 channels) |
-| logic cells | about 31,000 (plan) | 35,684 at 8 channels (first synthesis, 162a693) |
-| SRAM area | 334,826 um2 | 334,827 um2 |
-| outline | 1,989,000 to 2,029,000 um2, core 1.39 to 1.41 | 1,671.36 x 1,202.04 um, 2,009,042 um2, core 1.400:1 |
-| bus outputs at the chip's load | 0.55 pF (specification), within the kit's slew and capacitance limits | `sg13g2_buf_8` beside each pin; `s_axi_rdata[0]` slew 0.453 ns at the slow corner into 0.554 pF (limit 2.507 ns); no slew or capacitance miss at any pin |
-| `scan_en` insertion delay, slow corner | at most 2.5 ns (specification) | 2.014 ns, extracted (own check); fast corner 0.849 ns; `shift` setup +16.54 ns and hold +0.966 ns (slow), +0.382 ns (fast) from `scan_en` |
-| signals on Metal1 to Metal5, nothing on TopMetal2 | | 0 shapes on TopMetal2 (own check), top routing layer Metal5 |
-| power grid | Metal5 and TopMetal1 | Metal5 stripe pairs over the rails every 75.6 um, TopMetal1 supply pins, Metal5 over each SRAM |
-| static IR drop | 3% per rail | 0.854 mV (0.071%) worst, with the assumed TopMetal2 feed points |
-| DRC and LVS | clean, no waiver | DRC clean, LVS clean |
-| scan | 8 chains, shift at 25 MHz | 831 to 834 flip-flops a chain, shift simulation passes on all 8 chains of the final netlist |
-| coverage | 90% of lines and branches | 99.26% and 98.61% |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
-| power, sustained workload, typical corner | at most 24.4 mW (release 1.2, 20% below release 1.1) | 22.878 mW: clock network 7.238, flip-flops 7.823, combinational 4.774, SRAMs 3.042 mW (release 1.1, run release-4: 30.472 mW, clock network 14.751 mW) |
+| target | limit | delivered `vdll_top` | `vdll12` |
+|---|---|---|---|
+| core clock, setup slack, slow / typical / fast | 7.27 ns, slack at least 0 | +0.152 / +2.277 / +2.728 ns, TNS 0 | +0.083 / +2.238 / +2.649 ns, TNS 0 |
+| hold slack, slow / typical / fast | at least 0 | +0.245 / +0.160 / +0.095 ns | +0.193 / +0.115 / +0.068 ns |
+| accumulator loop, no multicycle path or retiming | slack at least 0 | +2.255 ns at the slow corner, worst into any bit (`accumulator[64]`), read by `scripts/report_margin.tcl` a corner a session | +2.406 ns at the slow corner, worst into any bit (`accumulator[63]`) |
+| clock insertion delay, slow corner | at most 2.7 ns | 2.629 ns (fast corner 1.120 ns) | 2.546 ns (fast corner 1.084 ns) |
+| clock skew, slow corner, SRAM clock pins included | at most 0.6 ns | 0.541 ns (fast corner 0.238 ns) | 0.492 ns (fast corner 0.203 ns) |
+| clock-pin slew, typical corner | at most 150 ps (sign-off) | 125 ps | 69 ps |
+| `scan_en` insertion delay, slow corner | at most 2.5 ns (specification) | 2.382 ns (fast corner 0.953 ns) | 2.069 ns (fast corner 0.852 ns) |
+| reset assertion into SRAM pins and the bus slave | slack at least 0 (own check) | +0.750 ns setup, +0.728 ns hold at worst (see BIST level change) | +0.396 ns setup, +0.643 ns hold at worst |
+| update, tick to load | at most 6,000 cycles | 3,089 cycles in the workload run, at most 3,090 in any run | 4,473 cycles, at most 4,474 |
+| outline | 1,989,000 to 2,029,000 um2 (`vdll_top`), 2,383,000 to 2,432,000 um2 (`vdll12`), core 1.39 to 1.41 | 1,671.36 x 1,202.04 um, 2,009,042 um2, core 1.400:1 | 1,830.24 x 1,315.44 um, 2,407,571 um2, core 1.400:1 |
+| logic cells | about 31,000 at 8 channels (plan) | 36,084, with 6,683 registers | 45,308, with 8,927 registers, and 2,912 spare cells |
+| utilization | at most 70% | 59.8% | 61.1% |
+| SRAM area | 334,826 um2 | 334,827 um2 | 334,827 um2 |
+| bus outputs at the chip's load | 0.55 pF (specification), within the kit's slew and capacitance limits | `sg13g2_buf_8` beside each pin; `s_axi_rdata[0]` slew 0.453 ns at the slow corner into 0.554 pF (limit 2.507 ns), output hold +0.361 ns at the fast corner | `sg13g2_buf_8` beside each pin; `s_axi_rdata[0]` slew 0.468 ns at the slow corner into 0.559 pF (limit 2.507 ns), output hold +0.277 ns at the fast corner |
+| signals on Metal1 to Metal5, nothing on TopMetal2 | | 0 shapes on TopMetal2, TM2.bR spacing met (own check) | the same |
+| power grid | Metal5 and TopMetal1 | Metal5 stripe pairs over the rails every 75.6 um, TopMetal1 supply pins, Metal5 over each SRAM | the same |
+| static IR drop | 3% per rail | 0.854 mV (0.071%) worst, with the assumed TopMetal2 feed points | 0.755 mV (0.063%) |
+| DRC, LVS, antennas | clean, no waiver | clean | clean |
+| scan | 8 chains, shift at 25 MHz | 831 to 854 flip-flops a chain; the shift simulation passes on all 8 chains of the final netlist | 1,129 to 1,131 flip-flops a chain; the shift simulation passes on all 8 |
+| coverage, lines and branches | 90% each | 99.21% and 98.52% | 99.27% and 98.63% |
+| mutants, all and control logic | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 |
+| power, sustained workload, typical corner | at most 24.4 mW at 8 channels, 34.3 mW at 12 (own goal, 5% above the budget of 32.7 mW) | 23.11 mW: clock network 7.33, flip-flops 7.96, combinational 4.78, SRAMs 3.04 mW | 31.53 mW: clock network 10.42, flip-flops 11.07, combinational 6.35, SRAMs 3.68 mW |
+| ECO against release 1.3's layout | goals: at most 9 cells added and 63 nets rerouted, none moved | 9 cells added, none moved, removed or resized, 63 nets rerouted; ports, pins, outline, placement and clock tree unchanged | |
+| spare cells | at least 51 clusters, every control register within 200 um of one (specification) | | 56 clusters, 2,912 cells, 31,092 um2; farthest control register 194.4 um |
+| record | within 2% of `runs/signoff.csv` | row written by run release-10, passed in the release bars | row written by run release-10, passed in the release bars |
 
-Runs are listed in `runs/runs.csv`, with a record of each in `runs/`. Release 1.2 is described in `runs/release_1_2.rst`, release 1.1 in `runs/release_1_1.rst`, the closure runs and release 1.0 in `runs/closure.rst`, the first full pass in `runs/first_full_pass.rst`.
+The layout picture at the top is the delivered `vdll_top`, drawn by `flow/images.tcl` on run b1's database, whose DEF equals release-10's. Runs are listed in `runs/runs.csv`, with a record of each in `runs/`. Run release-10 is described in the run record "BIST level change and reset assertion timing", the derivative's trials in `runs/vdll12.rst`, release 1.3 in `runs/release_1_3.rst`, release 1.2 in `runs/release_1_2.rst`, release 1.1 in `runs/release_1_1.rst`, the closure runs and release 1.0 in `runs/closure.rst`, the first full pass in `runs/first_full_pass.rst`.
 
 <img src="runs/place_units.png" width="420" alt="placement coloured by unit">
 
-Placement of run release-5 coloured by unit (`make images`); the flow changes of release 1.2 start at the clock tree, so the placement is release-4's. The filter engine fills the south-west, channels 2, 5 and 7 stand in the north-west around `u_corr_ram`, since the regions are guides and not fences, and the other channels fill the east half, with the NCO mapper's rate bus and load registers (black) running through them. Grey cells are buffers and ties, whose names carry no unit. The five SRAMs are outlined, with their pin edges marked.
+Placement of release 1.2's layout coloured by unit (`make images`, run release-5), which every later layout of `vdll_top` keeps. The filter engine fills the south-west, channels 2, 5 and 7 stand in the north-west around `u_corr_ram`, since the regions are guides and not fences, and the other channels fill the east half, with the NCO mapper's rate bus and load registers (black) running through them. Grey cells are buffers and ties, whose names carry no unit. The five SRAMs are outlined, with their pin edges marked.
 
 ## Closed and open
 
-Closed: release 1.3's functional ECO and its sign-off (run release-7); the specification and review table (`doc/`), the bit-exact reference model and its tests, the RTL at full size, the testbench against the model (12 runs), coverage and mutants, constraints for `func` and `shift`, synthesis, the frozen outline, floorplan, power grid with core Metal5 stripes, scan stitching, the clock tree with its trunk and clock nets on Metal4 and Metal5, decaps (1.49 nF), routing, antenna repair, the post-route repair stage, GDS, the hand-off views, and every sign-off check of release 1.2.
+Closed: the specification and review table (`doc/`), the bit-exact reference model and its tests, the RTL at full size, the testbench against the model (12 runs), coverage and mutants, constraints for `func` and `shift`, synthesis, the frozen outline, floorplan, power grid with core Metal5 stripes, scan stitching, the clock tree with its trunk and clock nets on Metal4 and Metal5, decaps, routing, antenna repair, the post-route repair stage, GDS and the hand-off views of `vdll_top`; release 1.3's functional ECO; the derivative `vdll12` with its plan, review (R34 to R40) and spare cells; the BIST level change and the own check of the reset assertion paths; the sign-off of all four layouts by run release-10.
 
-Closed, release 1.4: the 12-channel derivative `vdll12`, its plan with the derived outline and its review (R34 to R40), its flow settings in `flow/vdll12`, its sign-off and views (run release-8).
+Open, hand-off views of `vdll12`: on run release-10's layout they pass 29 of 33 read-back comparisons. The early models give `clk_ctrl_out` 1.3 to 1.4 ps earlier than the layout does at both corners, against the early figures' tolerance of 1 ps, and the late models are within their 5 ps. At the slow corner the model writer's table for the rising output lies 3.4 to 4.2 ps below the layout's delay at 1 fF and 4.4 to 8.3 ps below it at 187 fF (the ranges count the pin's own 5.9 fF in or out), with the layout timed in OpenSTA with its parasitics read again at each load, so the table does not follow the layout's load dependence. The cause inside the writer was not found, and no fix has been made. The views of `vdll_top` pass all 33, with the same output 0.9 ps early.
 
-Closed, BIST level change and reset assertion timing: the change on both delivered blocks, its bench test, the own check of the reset assertion paths in `make signoff`, the ECO layout of `vdll_top` and a new run of the derivative, each signed off at every target but the record (runs b1 and d1).
+Open, reset assertion: the own check times the assertion into the SRAM pins and the bus slave's data inputs only. Assertion into core registers that are in reset themselves is not timed, and the derivative's repair sets those paths false. Release 1.3's layout keeps its miss of -0.221 ns into `irq`, reported and not judged, since it is now only the ECO's start.
 
-Open, BIST level change and reset assertion timing: no `make signoff SIGNOFF_ARGS=--record` of a commit with the change has been made from a clean checkout, so `runs/signoff.csv` has no row for `vdll_bist_level` and the derivative's row is release-8's, and the record check fails on both layouts. Release 1.3's layout keeps its reset assertion miss (-0.221 ns into `irq`), reported and not judged, since it is now only the ECO's start. The derivative's repair sets false, in its own session, every reset assertion path into a register that is in reset itself; those paths are not timed by the own check either. The bus slave's `irq` input and the SRAM pins are the check's endpoints, and no endpoint inside the core domain without a reset is checked.
+Open, release 1.5: the metal-only change R26 on the derivative is not signed off (see Release 1.5).
 
-Open, release 1.5: the release itself. The derivative with spares misses the clock insertion (2.768 ns) and skew (0.636 ns) targets at the slow corner on run release-9's layout, from the repair's far-sink buffers; trial t2 of the fix passed the clock check (2.624 ns, 0.559 ns) and sign-off's timing checks, and was not signed off in full. Run d1, the derivative with the BIST level change and 56 clusters, passed it at 2.546 ns and 0.492 ns and every sign-off check but the record. The metal-only stage on d1's layout (trial mr8: 58 spare gates, 8 diodes, 316 nets with new wiring) fails sign-off: the spare map moved an old load, the repair's buffer `place14324`, behind the spare buffer `spare_channel2_0_buf_4_0`, whose input it took from `net14321`, the output of the buffer chain that `place14324` heads. The loop fails the structure, equivalence, constraint, gate-simulation and RTL checks. `eco/spare_map.py` must not feed a spare buffer from a copy downstream of a load that it moves; that fix and the stage's rerun are still to do, and until then the change stays outside `make ci` and `make signoff`. The metal-only ECO passed every sign-off check but the record on trial mr7. A release run from a clean clone beside the locked files, then `signoff run signoff/vdll12_enabled.toml --release` and `make views` for the ECO layout (with how its LEF and Liberty differ from the base's) are still to do, and so is the ECO configuration's row in `runs/signoff.csv`.
-
-Open, release 1.4: `signoff/pending` is empty. The derivative's die-area window (2,383,000 to 2,432,000 um2) is held by the floorplan check, since the locked limits hold its aspect alone. The better test for a mutant survivor (`eco/vdll12/03_overflow.patch`, which makes the `configuration` run reach a held code-phase carry in every channel and catches mutant 22, `&code_high` stuck at 0 in channel 3's `code_overflow`) came after the release commit: on the later commit the derivative's lock, design, bench, coverage and mutants checks and the gate simulations of trial d3's netlists (its layout is release-8's) pass with it, with `load_pipeline` the only survivor, but run release-8 signed off the twelve runs without it.
-
-Open, release 1.3: nothing; `signoff/pending` is empty. The release bars of the ECO configuration passed (`signoff run --release`).
-
-Open, release 1.2: nothing. Release 1.2 meets its power target with the clock tree's buffers alone, and its RTL is release 1.1's. Items that were listed after release 1.0 (port drivers, `scan_en` timing, the Liberty models for hold, the margin on the worst paths and the placement pictures) are closed in release 1.1, and the change of 6e2806e (skew padding inside the incremental global-route round) ran through the whole `make signoff` of run release-4.
+`signoff/pending` is empty.
 
 Mutant survivors, which no legal test can reach at 8 channels (at 12 channels, the lost reset on `load_pipeline` alone survives with `eco/vdll12/03_overflow.patch`):
 
@@ -64,14 +63,14 @@ Mutant survivors, which no legal test can reach at 8 channels (at 12 channels, t
 
 Weaknesses seen and left:
 
-- Release 1.4: the derivative's hold slack at the fast corner is +0.026 ns, the smallest of the three layouts (release 1.2: +0.097 ns).
-- Release 1.4: the latency trim leaves 0.57 ns of chained delay buffers on the derivative's latest clock path, since removing them would take other sinks below the skew window; the insertion delay keeps 0.191 ns to its target. Removing chained buffers with shared input nets (trial d4) made the latest sinks later.
-- Release 1.4: the placement estimate reads the derivative's tree 0.44 ns later than the extraction (release 1.2: 0.31 ns), since it times the 1,500 um trunk without its double width, so the tree step's figures are pessimistic.
-- Release 1.4: the channels of the derivative place by their connections and not by their guides, and parts of channels 3, 5, 7 and 11 stand in the north-west around `u_corr_ram` (`runs/vdll12_place_units.png`). The 25 south pins sit at the west end of their window.
+- The derivative's hold slack at the fast corner is +0.068 ns, the smallest of the delivered layouts (`vdll_top`: +0.095 ns).
+- Release 1.4's layout (run release-8): the latency trim leaves 0.57 ns of chained delay buffers on the derivative's latest clock path, since removing them would take other sinks below the skew window; the insertion delay keeps 0.191 ns to its target. Removing chained buffers with shared input nets (trial d4) made the latest sinks later.
+- Release 1.4's layout (run release-8): the placement estimate reads the derivative's tree 0.44 ns later than the extraction (release 1.2: 0.31 ns), since it times the 1,500 um trunk without its double width, so the tree step's figures are pessimistic.
+- The channels of the derivative place by their connections and not by their guides, and parts of channels 3, 5, 7 and 11 stand in the north-west around `u_corr_ram` (`runs/vdll12_final_units.png`). The 25 south pins sit at the west end of their window.
 - Release 1.3's vector generator writes one gain word twice in the collisions run from its seventeenth tick, with a free response. Its 8-channel vectors pass because the first write is refused by the handshake timing drawn; release 1.3 is unchanged, and the derivative's sources carry the correction (`eco/vdll12/02_collisions.patch`).
 - Release 1.3: the write-backs of disabled channels count, so a disabled channel with out-of-range words sets `SATURATED` at every update (review R26, the remedy needs a program change); a tick inside an update clears `VALID` for the update's remaining residual write-backs, unlike the model (R29, as in release 1.2). Both are stated in the interface.
 - Release 1.3: the count's hold at 0xFFFF is checked on the RTL only, by the long run of the hand-mutant script, not in the twelve bench runs and so not in the gate-level simulations. Two hand mutants (the 32-bit limit of `u_corr_ram` write-backs and a cleared write-back flagged) are unreachable with the program ROM, which a model test proves.
-- Release 1.3: `scan_en` reaches its last load 2.382 ns after the pin at the slow corner, 0.118 ns inside its target, and chain 3 is 19 flip-flops longer than the others. The new registers' reset and scan enables hang on buffers that each take one load of a full tree net, placed where the first new register needed one.
+- Release 1.3 and the delivered `vdll_top`: `scan_en` reaches its last load 2.382 ns after the pin at the slow corner, 0.118 ns inside its target, and chain 3 holds 854 flip-flops against 831 to 834 in the others, since 19 registers of release 1.3 and 1 of the BIST level change joined it. The new registers' reset and scan enables hang on buffers that each take one load of a full tree net, placed where the first new register needed one.
 - Release 1.3: the Liberty values of the ECO layout moved by up to 0.086 ns against release 1.2's, in the clock-to-output of `bist_fail[2]` at the slow corner; the cause was not traced. (The views of release-6's layout, from the first cone copy, had moved `scan_out[0]` by 0.363 ns.)
 - Release 1.3: the cone copy takes a net from the layout by function only where simulation finds a candidate and SAT proves it, so a net of the same function that simulation misses is copied again (no such net is known). The ECO's worst setup path is the new counter's carry (+0.145 ns at the slow corner), 0.085 ns less than release 1.2's worst.
 - Release 1.3: the frozen exceptions name the 90 swept gates as well as the 24 new clock sinks, since sign-off counts a swept gate as a removed cell of the start; it does not count removed fill or decaps.
@@ -100,7 +99,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests and the test of the ECO cone copy's match proof (`eco/tests`), the four-state reset check, `signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants`, then for release 1.3 the patched copy's model tests, its four-state reset check, its hand mutants (with the long run to the count's hold at 0xFFFF) and `signoff run signoff/vdll_saturation.toml --only lock,design,bench`, and for the delivered `vdll_top` `signoff run signoff/vdll_bist_level.toml --only lock,design,bench` (`make eco-test`), the flow through detailed placement with the scan chains stitched (it stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check (outline, utilization, keep-outs, pin sides, macro orientation, region densities, routing layers and the scan chains), and `signoff run --early` on the placed database. For the 12-channel derivative it then runs `signoff run signoff/vdll12.toml --only lock,design,bench` on the patched copy (`make vdll12-function`), its flow through detailed placement with the floorplan check (`make vdll12-check`), and `signoff run --early` on its placed database (`make vdll12-early`).
 
-`make signoff` builds release 1.2's layout from a clean checkout, synthesis to GDS and then the post-route repair (`make eco`, which repairs slew, setup and hold on sign-off's own extraction and pads the earliest clock sinks), runs the floorplan check and `signoff run signoff/vdll.toml` on the repaired layout with the project's own checks, and beside that sign-off runs release 1.3's ECO stage (`make eco-saturation`) on the repaired database. It then runs `signoff run signoff/vdll_saturation.toml` and the own checks on the ECO layout, and beside them the BIST level change's ECO stage on release 1.3's layout (`make eco-bist-level`), then `signoff run signoff/vdll_bist_level.toml` and the own checks on that layout, the delivered `vdll_top`. Release 1.3's layout is now only that ECO's start, so its reset assertion check is reported and not judged. Beside the base's flow, on 6 threads of its own, it builds the 12-channel derivative's layout from its patched sources to GDS with its post-route repair and floorplan check, and then runs `signoff run signoff/vdll12.toml` on the derivative's layout with the own checks. It fails if any check of the four configurations fails, the record among them. The change R26 of release 1.5 (`make enabled-function`, `make enabled-test`, `make eco-enabled`, `eco/metal.sh`, `signoff/vdll12_enabled.toml`) stays in the tree outside `make ci` and `make signoff`: it ran on the derivative before the BIST level change at commit ade5548 (trial mr7), and on the rebuilt derivative its spare map makes a loop (trial mr8). The own checks cover what the sign-off command does not measure: the scan shift simulation through all 8 chains on the final netlist (`scripts/scan_shift.sh`, Icarus), the four-state reset simulation (`scripts/xcheck_reset.sh`), clock insertion delay and skew and the `scan_en` insertion delay on the extracted layout at each corner (`scripts/check_clock.tcl`), the reset assertion paths with preset and clear arcs at each corner (`scripts/check_reset_paths.tcl`), utilization and region densities (`scripts/check_layout.tcl`), nothing on TopMetal2 and the TM2.bR spacing (`scripts/check_tm2.py`), and the IR-drop feed points against the layout (`scripts/power_sources.tcl`, which writes `signoff/vdll.power.toml` and `signoff/vdll12.power.toml`). The SDC sets no clock-path slew limit, so no own clock-slew check is run. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `FLOW_VARIANT` selects the build folder (default `base`).
+`make signoff` builds release 1.2's layout from a clean checkout, synthesis to GDS and then the post-route repair (`make eco`, which repairs slew, setup and hold on sign-off's own extraction and pads the earliest clock sinks), runs the floorplan check and `signoff run signoff/vdll.toml` on the repaired layout with the project's own checks, and beside that sign-off runs release 1.3's ECO stage (`make eco-saturation`) on the repaired database. It then runs `signoff run signoff/vdll_saturation.toml` and the own checks on the ECO layout, and beside them the BIST level change's ECO stage on release 1.3's layout (`make eco-bist-level`), then `signoff run signoff/vdll_bist_level.toml` and the own checks on that layout, the delivered `vdll_top`. Release 1.3's layout is now only that ECO's start, so its reset assertion check is reported and not judged. Beside the base's flow, on 6 threads of its own, it builds the 12-channel derivative's layout from its patched sources to GDS with its post-route repair and floorplan check, and then runs `signoff run signoff/vdll12.toml` on the derivative's layout with the own checks. It fails if any check of the four configurations fails, the record among them. The change R26 of release 1.5 stays outside `make ci` and `make signoff` (see Release 1.5). The own checks cover what the sign-off command does not measure: the scan shift simulation through all 8 chains on the final netlist (`scripts/scan_shift.sh`, Icarus), the four-state reset simulation (`scripts/xcheck_reset.sh`), clock insertion delay and skew and the `scan_en` insertion delay on the extracted layout at each corner (`scripts/check_clock.tcl`), the reset assertion paths with preset and clear arcs at each corner (`scripts/check_reset_paths.tcl`), utilization and region densities (`scripts/check_layout.tcl`), nothing on TopMetal2 and the TM2.bR spacing (`scripts/check_tm2.py`), and the IR-drop feed points against the layout (`scripts/power_sources.tcl`, which writes `signoff/vdll.power.toml` and `signoff/vdll12.power.toml`). The SDC sets no clock-path slew limit, so no own clock-slew check is run. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `FLOW_VARIANT` selects the build folder (default `base`).
 
 `make views` builds the hand-off views of the delivered `vdll_top`, the BIST level ECO (`VIEWS_VARIANT=saturation` for release 1.3's, `base_eco` for release 1.2's), into `build/views`, and those of the 12-channel derivative into `build/views_vdll12` (GDS, LEF abstract, netlists, SPEF at the slow and fast corners, an early and a late Liberty model at each of them, a standalone SDC for each mode), reads each back and compares it with the block's own figures. The integration notes (`doc/integration.rst`) describe them.
 
@@ -110,92 +109,44 @@ It runs the model tests and the test of the ECO cone copy's match proof (`eco/te
 
 ## BIST level change and reset assertion timing
 
-A level held high on `bist_start` through a core reset, or raised during one, read as a rising level after the release and started a memory BIST run, which zeroed every RAM that the reset must leave untouched (review R55). From this change the pin register follows the pin only once a new core-reset register has sampled the pin low out of reset, so a request is a rise seen while the core domain runs (interface, Memory BIST). The patch set `eco/bist_level` holds the RTL change, the bench sequence in the `bist` run (which fails without the change with `STATUS` reading 0x0000_0408 after the release and SLVERR on the RAM windows), and `edits.tcl` for the layout. The delivered `vdll_top` is the functional ECO of the change on release 1.3's layout (flow variant `bist_level`, `signoff/vdll_bist_level.toml`), and the derivative's sources are the sets `saturation`, `vdll12` and `bist_level` (`eco/derivative`).
+A level held high on `bist_start` through a core reset, or raised during one, read as a rising level after the release and started a memory BIST run, which zeroed every RAM that the reset must leave untouched (review R55). From this change the pin register follows the pin only once a new core-reset register has sampled the pin low out of reset, so a request is a rise seen while the core domain runs (interface, Memory BIST). The patch set `eco/bist_level` holds the RTL change, the bench sequence in the `bist` run (which fails without the change with `STATUS` reading 0x0000_0408 after the release and SLVERR on the RAM windows), and `edits.tcl` for the layout. The delivered `vdll_top` is the functional ECO of the change on release 1.3's layout (flow variant `bist_level`, `signoff/vdll_bist_level.toml`). Against release 1.3's layout it adds 9 cells, moves, removes and resizes none, and routes 63 nets again, which are its goals. The derivative's sources are the sets `saturation`, `vdll12` and `bist_level` (`eco/derivative`).
 
-The assertion of each domain reset into the SRAM pins and the bus slave was timed by no run (review R56). `scripts/check_reset_paths.tcl` times it with OpenSTA's preset and clear arcs on, from the core reset synchronizer's output and from `bus_hold` through the reset trees and the cleared registers to every SRAM input pin (1,016) and every data input of the slave's registers (98), on sign-off's extraction, one corner a session, and fails on a negative slack or a group without the paths it must have. `make signoff` runs it on every layout. It failed on release 1.3's layout by 0.221 ns into the slave's `irq`, from registers whose reset hung on a buffer 560 um away, and the BIST level ECO moves those reset pins to their nearest reset leaves. On the derivative it first read -0.104 ns into `A_MEN` of `u_gain0_ram` on the placement estimate, and the derivative's post-route repair now times the assertion paths into the SRAM pins and the slave (specification, Timing repair). The run record "BIST level change and reset assertion timing" gives the runs.
+The assertion of each domain reset into the SRAM pins and the bus slave is timed by `scripts/check_reset_paths.tcl` (review R56). It turns on OpenSTA's preset and clear arcs and times from the core reset synchronizer's output and from `bus_hold`, through the reset trees and the cleared registers, to every SRAM input pin (1,016) and every data input of the slave's registers (98). It runs on sign-off's extraction, one corner a session, and fails on a negative slack or on a group without the paths it must have. Release 1.3's layout misses by 0.221 ns into the slave's `irq`, from registers whose reset hangs on a buffer 560 um away, and the BIST level ECO moves those reset pins to their nearest reset leaves. Release 1.3's layout is now only the ECO's start, so its check is reported and not judged. The derivative's post-route repair times the assertion paths into the SRAM pins and the slave and sets the others false (specification, Timing repair).
 
-Worst slack of each group, in ns (setup at the slow corner / hold at the fast corner; setup at the fast and hold at the slow corner were all larger):
+Worst slack of each group in run release-10, in ns (setup at the slow corner / hold at the fast corner; setup at the fast and hold at the slow corner were all larger):
 
-| layout (run) | core reset to SRAM pins | core reset to slave | bus reset to slave |
+| layout | core reset to SRAM pins | core reset to slave | bus reset to slave |
 |---|---|---|---|
-| release 1.2 (b1) | +0.866 / +0.814 | +1.503 / +0.932 | +8.154 / +0.723 |
-| release 1.3 (b1), start of the ECO, reported only | +0.858 / +0.818 | -0.221 / +0.930, missed | +8.134 / +0.728 |
-| delivered `vdll_top`, BIST level ECO (b1) | +0.750 / +0.817 | +0.824 / +0.930 | +8.134 / +0.728 |
-| `vdll12` with spares (d1) | +0.396 / +0.920 | +1.572 / +0.643 | +7.311 / +1.065 |
+| release 1.2 | +0.866 / +0.814 | +1.503 / +0.932 | +8.154 / +0.723 |
+| release 1.3, start of the ECO, reported only | +0.858 / +0.818 | -0.221 / +0.930, missed | +8.134 / +0.728 |
+| delivered `vdll_top` | +0.750 / +0.817 | +0.824 / +0.930 | +8.134 / +0.728 |
+| `vdll12` | +0.396 / +0.920 | +1.572 / +0.643 | +7.311 / +1.065 |
 
-The bus reset reaches no SRAM pin in one cycle, since it passes registers of the core domain first. The divider's synchronizer is left out: it asserts in the same cycle as both domain synchronizers and stops `clk_ctrl`.
+The bus reset reaches no SRAM pin in one cycle, since it passes registers of the core domain first. The divider's synchronizer is left out, because it asserts in the same cycle as both domain synchronizers and stops `clk_ctrl`.
 
-| target | limit | delivered `vdll_top` (run b1) | `vdll12` with spares (run d1) |
-|---|---|---|---|
-| setup, slow / typical / fast | slack at least 0 | +0.152 / +2.277 / +2.728 ns | +0.083 / +2.238 / +2.649 ns |
-| hold, slow / typical / fast | slack at least 0 | +0.245 / +0.160 / +0.095 ns | +0.193 / +0.115 / +0.068 ns |
-| clock insertion delay, slow corner | at most 2.7 ns | 2.629 ns (fast 1.120 ns) | 2.546 ns (fast 1.084 ns) |
-| clock skew, slow corner | at most 0.6 ns | 0.541 ns (fast 0.238 ns) | 0.492 ns (fast 0.203 ns) |
-| `scan_en` insertion delay, slow corner | at most 2.5 ns | 2.382 ns (fast 0.953 ns) | 2.069 ns (fast 0.852 ns) |
-| update, tick to load | at most 6,000 cycles | 3,089 | 4,473, at most 4,474 |
-| power, typical corner, workload | 24.4 mW (8 channels), 34.3 mW (12) | 23.11 mW (clock network 7.33) | 31.53 mW (clock network 10.42) |
-| static IR drop | 3% per rail | 0.854 mV | 0.755 mV |
-| DRC, LVS, antenna | clean, no waiver | clean | clean |
-| coverage and mutants | sign-off's bars | lines 99.21%, branches 98.52%, mutants 96.7% (control 95.0%) | lines 99.27%, branches 98.63%, mutants 96.7% (control 100%) |
-| frozen against release 1.3 | ports, pins, pin order, outline, placement, clock tree | passed; 9 cells added (goal at most 9), none moved, removed or resized, 63 nets rerouted (goal at most 63) | |
-| record | within 2% of `runs/signoff.csv` | failed: no row for the new configuration | failed: cell area, power, excepted endpoints and setup differ from release-8's row |
-
-Every own script passed on both layouts: scan shift through all 8 chains, four-state reset simulation, clock check and reset assertion check at both corners, densities, TopMetal2, feed points. Sign-off passed every check on both but the record, which only a `make signoff SIGNOFF_ARGS=--record` run from a clean checkout writes; that run has not been made. `make views` on the delivered `vdll_top` built and read back its views (33 of 33 comparisons passed), and so did `scripts/views.sh saturation` on release 1.3's layout of run b1. The LEF is byte for byte release 1.3's. The Liberty models keep its pins, arcs and table sizes; their values moved by 0.9 ps at the median at the slow corner and 0.3 ps at the fast corner, and by at most 0.176 ns, in the hold of `bist_start` at the slow corner (its setup by 0.130 ns), since the pin now passes a gate with the new register's output before its register. The derivative's spare clusters are 56 (2,912 cells, 31,092 um2, farthest control register 194.4 um), since the plan's 51 now are minimums (specification, Spare cells).
+The two steps of `make views` ran on run release-10's layouts in the same checkout while the derivative's sign-off ran. The views of `vdll_top` pass 33 of 33 read-back comparisons and equal run b1's byte for byte. Against release 1.3's views, compared in run b1, the LEF is equal byte for byte and the Liberty models keep the pins, arcs and table sizes. Their values moved by 0.9 ps at the median at the slow corner and 0.3 ps at the fast corner, and by at most 0.176 ns, in the hold of `bist_start` at the slow corner (its setup by 0.130 ns), since the pin now passes a gate with the new register's output before its register. The views of `vdll12` pass 29 of 33 (see Closed and open).
 
 ## 12-channel derivative vdll12
 
 <img src="runs/vdll12_final_layout.png" width="420" alt="routed layout of vdll12">
 
-`vdll12` is the block at 12 channels with release 1.3's function, ports, SRAMs, clocks and modes, in an outline of its own (1,830.24 x 1,315.44 um). It is built by `make vdll12-TARGET` from release 1.3's sources with the patches in `eco/vdll12`, and signed off by `signoff/vdll12.toml`. Release 1.4 adds it. Run release-8, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` from a clean checkout of commit 930fbde with an empty `build/` (3 h 23 min, nothing committed into the checkout while it ran), ended SIGNOFF PASS on the derivative (29 checks passed, none open) with every own script passing (scan shift through all 8 chains, four-state reset simulation, clock check at both corners, densities, TopMetal2, feed points), beside SIGNOFF PASS on release 1.2's layout, rebuilt byte for byte, and on release 1.3's. The two steps of `make views` (`scripts/views.sh` on release 1.3's and on the derivative's layout, run by hand in the same checkout while the derivative's sign-off ran) built and read back both sets of views, 33 of 33 comparisons passing in each; release 1.3's LEF and Liberty values are release-7's. `signoff run signoff/vdll12.toml --release` then passed the release bars on the same layout (SIGNOFF PASS, 30 checks, the record among them). The derivative's layout equals that of trial d3 byte for byte.
+`vdll12` is the block at 12 channels with the delivered `vdll_top`'s function, ports, SRAMs, clocks and modes, in an outline of its own (1,830.24 x 1,315.44 um). It is built by `make vdll12-TARGET` from release 1.3's sources with the patch sets `vdll12` and `bist_level` (`eco/derivative`), and signed off by `signoff/vdll12.toml`, whose die-area goal comes from the specification's derived outline. Its layout carries 2,912 spare cells in 56 clusters (specification, 12-channel derivative, Spare cells), so that a later change can be made in the metal layers alone. The plan's 51 clusters are minimums, and the placement adds a cluster to the unit whose farthest control register lies beyond the reach, up to 8 more. The spare flip-flops are clock sinks and members of the scan chains from the first layout. The derivative's bench carries `eco/vdll12/03_overflow.patch`, which makes the `configuration` run reach a held code-phase carry in every channel. Its figures stand beside `vdll_top`'s under Targets and results.
 
-| target | limit | measured (run release-8) |
-|---|---|---|
-| core clock, slow corner | 7.27 ns, slack at least 0 | +0.329 ns slow, +2.123 ns typical, +2.647 ns fast, extracted, 5% OCV |
-| hold, every corner | slack at least 0 | +0.167 ns slow, +0.088 ns typical, +0.026 ns fast |
-| accumulator loop, no multicycle path or retiming | slack at least 0 | +2.240 ns at the slow corner, worst into any bit (`accumulator[64]`), `scripts/report_margin.tcl` on sign-off's extraction |
-| clock insertion delay, slow corner | at most 2.7 ns | 2.509 ns, extracted (own check); fast corner 1.063 ns |
-| clock skew, slow corner, SRAM clock pins included | at most 0.6 ns | 0.521 ns, extracted (own check); fast corner 0.204 ns |
-| `scan_en` insertion delay, slow corner | at most 2.5 ns | 1.806 ns, extracted (own check); fast corner 0.776 ns |
-| update, tick to load | at most 6,000 cycles | 4,473 cycles in the bench's workload run at 12 channels, at most 4,474 in any run |
-| outline | 1.4:1 at 54% from the first synthesis at 12 channels (specification); die 2,383,000 to 2,432,000 um2 (floorplan check) | 1,830.24 x 1,315.44 um, 2,407,571 um2, core 1.400:1, 53.6% at the floorplan |
-| bus outputs at the chip's load | 0.55 pF, within the kit's limits | `sg13g2_buf_8` beside each pin; `s_axi_rdata[0]` slew 0.450 ns at the slow corner into 0.557 pF (limit 2.507 ns); no slew or capacitance miss (sign-off's electrical check) |
-| signals on Metal1 to Metal5, nothing on TopMetal2 | | 0 shapes on TopMetal2 (own check), TM2.bR checked |
-| static IR drop | 3% per rail | 0.441 mV (0.037%) worst, with the assumed TopMetal2 feed points |
-| DRC and LVS | clean, no waiver | DRC clean, LVS clean |
-| power, typical corner, 12-channel workload | at most 34.3 mW (own goal, 5% above the budget of 32.7 mW) | 28.93 mW, of which the clock network 8.42 mW |
-| scan chains | 8, balanced | 1,115 to 1,119 flip-flops (8,926 in all), 44.8 us a shift at 25 MHz |
-| coverage and mutants | sign-off's bars | lines 99.3%, branches 98.6%, mutants 93.3% (100% in control logic) |
+Release 1.4 first signed off the derivative without spares (run release-8, commit 930fbde). The pictures show run release-10's repaired layout, the one below coloured by unit. They were drawn by `flow/images.tcl` with `IMAGE_STAGE=final` (`make orfs-run RUN_SCRIPT=flow/images.tcl FLOW_VARIANT=vdll12_eco`) on the database of run d1, whose DEF equals release-10's.
 
-<img src="runs/vdll12_place_units.png" width="420" alt="placement of vdll12 coloured by unit">
+<img src="runs/vdll12_final_units.png" width="420" alt="routed layout of vdll12 coloured by unit">
 
-The placement picture above is coloured by unit (release-8). The accumulator loop and the `s_axi_rdata[0]` figures were read with `scripts/report_margin.tcl`, one corner a session, on the extraction of trial d3, whose layout equals release-8's byte for byte, and `runs/power_vdll12.txt` breaks the power down by unit and group. The plan, its figures and its review (R34 to R40) are in the specification's section on the derivative, the trials in `runs/vdll12.rst`, and the integration figures in the integration notes.
+`runs/power_vdll12.txt` breaks the derivative's power down by unit and group for release-8's layout. The plan, its figures and its review (R34 to R40) are in the specification's section on the derivative, the trials in `runs/vdll12.rst`, and the integration figures in the integration notes.
 
-## Release 1.5 (in progress): spare cells in vdll12 and the metal-only change R26
+## Release 1.5 (not signed off): the metal-only change R26
 
 <img src="runs/vdll12_enabled_spares.png" width="420" alt="spare cells of vdll12, used ones in black">
 
-Release 1.5 builds the derivative `vdll12` again with spare cells and then makes the change R26 on that layout in the metal layers alone: from version 3 (`ID` 0x5644030C), a saturating write-back counts towards `SATURATION_COUNT` and `SATURATED` only when it belongs to no channel or to a channel enabled at the tick that started the update (interface, Counted write-backs in version 3). Release 1.5 is not signed off: no `make signoff` of a release commit has passed on all four configurations yet. The figures below come from the dev runs named in each row, on the commits that the run record "Release 1.5: spare cells and the metal-only change R26" names for each.
+Release 1.5 makes the change R26 on the derivative's layout in the metal layers alone: from version 3 (`ID` 0x5644030C), a saturating write-back counts towards `SATURATION_COUNT` and `SATURATED` only when it belongs to no channel or to a channel enabled at the tick that started the update (interface, Counted write-backs in version 3). The spares that it uses are those of the derivative's layout (see 12-channel derivative vdll12).
 
-- Spare plan (specification, 12-channel derivative, Spare cells): 51 clusters over the channel rows (3 each), the bank's shared logic (1), the engine (8), the register file and memory BIST (3), the AXI slave (1) and the update and reset control (2), each of 3 `nand2`, 3 `nor2`, 2 each of `inv`, `a21oi`, `o21ai` and `mux2`, 1 each of `and2`, `or2`, `nand3`, `nor3`, `a22oi`, `xor2`, `xnor2`, `buf_4`, `dlygate4sd3_1` and `antennanp`, and 2 scan flip-flops with reset on their unit's root clock, each spare with its own tie cell: 2,652 cells and 28,316 um2, 2.7% of the cell area. No control register lies more than 200 um from a cluster (195.0 um at most, channel 11). The spare flip-flops are clock sinks and members of the scan chains from the first layout, so a change that uses one leaves the tree and the chains as signed off.
-- The change (specification, 12-channel derivative, Metal-only change): the patch set `eco/enabled`, applied after `eco/vdll12` by `eco/apply.sh`; `eco/metal.sh` synthesizes it, maps the difference onto the spares (`eco/spare_map.py`), reconnects them (`eco/metal_edit.tcl`) and routes the changed nets on Metal2 to Metal4 with every other wire held (`eco/metal_route.tcl`). Used (trial mr7): 12 `sdfrbpq_1`, 13 `mux2`, 8 `nand2`, 8 `nor3`, 7 `inv`, 7 `o21ai`, 6 `buf_4`, 5 `a21oi`, 5 `nand3`, 5 `nor2`, 2 `a22oi`, 2 `and2`, 1 `or2` and 5 `antennanp`, in 25 clusters and 5 more for the diodes. 259 nets routed (140 changed, 119 held nets over the used spares' pins) and 86 tie nets emptied, 345 nets with new wiring; sign-off counts 334 nets rerouted and no cell added, removed, moved or resized.
+The change is the patch set `eco/enabled`, applied after `eco/derivative` by `eco/apply.sh`. `eco/metal.sh` synthesizes it, maps the difference onto the spares (`eco/spare_map.py`), reconnects them (`eco/metal_edit.tcl`) and routes the changed nets on Metal2 to Metal4 with every other wire held (`eco/metal_route.tcl`). `signoff/vdll12_enabled.toml` signs it off with a `[frozen]` table against the derivative. These scripts and the targets `make enabled-function`, `make enabled-test` and `make eco-enabled` stay in the tree outside `make ci` and `make signoff`.
 
-| target | limit | derivative with spares (run release-9's layout) | metal-only ECO (trial mr7) |
-|---|---|---|---|
-| setup, slow / typical / fast | slack at least 0 | +0.088 / +2.043 / +2.606 ns | +0.032 / +2.043 / +2.606 ns |
-| hold, slow / typical / fast | slack at least 0 | +0.160 / +0.093 / +0.045 ns | +0.160 / +0.093 / +0.045 ns |
-| clock insertion delay, slow corner | at most 2.7 ns | 2.768 ns, missed (fast 1.173 ns) | 2.768 ns, missed |
-| clock skew, slow corner | at most 0.6 ns | 0.636 ns, missed (fast 0.257 ns) | 0.636 ns, missed |
-| `scan_en` insertion delay, slow corner | at most 2.5 ns | 2.313 ns (fast 0.989 ns) | 2.315 ns |
-| clock-pin slew, typical corner | at most 150 ps | 118 ps | 118 ps |
-| update, tick to load | at most 6,000 cycles | 4,473, at most 4,474 | 4,473, at most 4,474 |
-| power, typical corner, 12-channel workload | at most 34.3 mW | 31.81 mW | 31.82 mW |
-| static IR drop | 3% per rail | 0.699 mV | 0.699 mV |
-| DRC, LVS, antenna | clean, no waiver | clean | clean |
-| frozen against the derivative | base layers, placement, ports, pins, pin order, outline, Via4 and up | | unchanged but for the three listed nets' Metal5 wiring |
-| coverage and mutants | sign-off's bars | lines 99.27%, branches 98.62%, mutants 29 of 30 and 20 of 20 in control logic | passed |
-| record | within 2% of `runs/signoff.csv` | failed: a new layout, which only a `--record` run writes | failed: no row yet |
-
-The clock misses come from the post-route repair's far-sink step, which put a buffer in front of each of 6 clock sinks farther than 400 um from their leaf driver to mend a clock-pin slew of 174.6 ps (trial s2). The step now moves such sinks to a copy of their leaf driver (trial t1: insertion 2.625 ns, skew 0.649 ns), and the derivative's padding target is now 0.45 ns on the repair's estimate, which t1 read 0.103 ns early. Trial t2 with both passed the own clock check at the slow corner (insertion 2.624 ns, skew 0.559 ns) and sign-off's slack, clocks and electrical checks (setup +0.185 ns, hold +0.045 ns at worst); its full sign-off was not run. Run release-9 rebuilt release 1.2's and release 1.3's layouts and signed both off again (SIGNOFF PASS, 28 and 29 checks; the lock check read N/A in its clone), with all 15 recorded figures of each equal to release-8's.
+At commit ade5548 (trial mr7), on the derivative as it was before the BIST level change, the stage used 81 spare cells (12 flip-flops among them) in 25 clusters and 5 diodes in 5 more, and the ECO layout passed every sign-off check but the record, with no cell added, removed, moved or resized. The picture shows the spares of that derivative, the ones that trial mr7 used in black. That derivative missed the clock insertion and skew targets (2.768 ns and 0.636 ns at the slow corner), which run release-10's derivative meets. On run release-10's derivative (trial mr8, commit 9b2b213, on run d1's equal layout) the spare map makes a combinational loop. It moved the repair's buffer `place14324`, an old load of a register file net, behind the spare buffer `spare_channel2_0_buf_4_0`, and fed that buffer from `net14321`, the output of the chain that `place14324` heads. The map must not take a copy downstream of a load that it moves. That fix, the stage's rerun, its sign-off and the release run are still to do. The run record "Release 1.5: spare cells and the metal-only change R26" gives the trials and their figures.
 
 ## Release 1.3
 
@@ -208,7 +159,7 @@ Release 1.3 is commit d782cfa, signed off by run release-7 on 2026-12-26: a clea
 - The ECO stage (`eco/stage.sh`, specification, Functional ECO) resynthesizes the patched RTL with the frozen settings and copies the cones of 24 new registers and 36 changed ones into the database. A net of a new cone is taken from the layout where release 1.2's netlist has a net of the same structure, or of the same function proved by SAT (63 nets), so that 229 gates are copied (23 fanout buffers and 16 enable multiplexers among them) and 90 gates swept. The repair of the new nets adds 3 fanout buffers and 2 hold buffers. Run release-7: 265 cells added, 90 removed, none of the start moved or resized, 691 fill and decap cells removed for room, 278 fill cells over emptied sites, 4 antenna diodes, 916 nets rerouted against the ECO's own goal of at most 1,100. The trials, among them the runs that missed that goal with 1,375 to 1,914 rerouted nets before the cone copy matched by function, are in `runs/release_1_3.rst`.
 - Release 1.2 to 1.3 (run release-7 for both): setup +0.230 / +2.271 / +2.727 to +0.145 / +2.277 / +2.727 ns, hold +0.243 / +0.158 / +0.097 to +0.245 / +0.159 / +0.094 ns (slow, typical, fast); clock insertion 2.638 to 2.630 ns and skew 0.542 to 0.542 ns at the slow corner (own check); `scan_en` insertion 2.014 to 2.382 ns (target 2.5 ns), since the new registers' scan enables hang on buffers that each take one load of a full tree net; power 22.878 to 23.100 mW (clock network 7.238 to 7.318 mW, target 24.4 mW); IR drop 0.854 mV in both; cell area 826,789 to 829,912 um2; wire 2,683,543 to 2,717,719 um; DRC and LVS clean. The worst setup path of the ECO layout runs through the new logic, along the carry of `SATURATION_COUNT` (`saturation_count[1]` to `saturation_count[12]`, +0.145 ns at the slow corner); the worst hold path through it has +0.195 ns at the fast corner (`target_count` to `response_error`), read with `REPORT_THROUGH='eco_saturation_*'` in `scripts/report_margin.tcl`. The accumulator loop keeps +2.255 ns. Chain 3 holds 853 flip-flops (831 to 834 in the others), since 19 of the new registers joined it.
 - `make views` built the views of release-7's ECO layout (`VIEWS_VARIANT=saturation`, the default), and all 33 read-back comparisons pass. The LEF is byte for byte release 1.2's (run release-5). The Liberty models keep release 1.2's pins and arcs; over all their table values the change is 2.4 ps at the median at the slow corner and 0.7 ps at the fast corner, and at most 0.086 ns, in the clock-to-output of `bist_fail[2]` at the slow corner. The earliest clock-to-output of `s_axi_rdata[0]` at the fast corner is 1.3432 ns (1.3407 ns in release 1.2).
-- `runs/release_1_3_eco.png` shows the ECO's cells on release-7's layout: 269 cells added (black, the 4 diodes among them; sign-off counts 265), 90 removed (blue), over the cells of the start (grey). It is written by `eco/picture.py` from two `eco/dump.tcl` listings and drawn by `flow/images_units.py`. `runs/final_layout.png` is release-7's routed ECO layout.
+- `runs/release_1_3_eco.png` shows the ECO's cells on release-7's layout: 269 cells added (black, the 4 diodes among them; sign-off counts 265), 90 removed (blue), over the cells of the start (grey). It is written by `eco/picture.py` from two `eco/dump.tcl` listings and drawn by `flow/images_units.py`.
 - `signoff/vdll_saturation.toml` signs off the ECO layout with the same limits, a `[frozen]` table against release 1.2's database (ports, pins, pin order, outline, placement and clock tree, with the 90 swept gates and the 24 new clock sinks excepted), and goals on the ECO's size.
 
 ## Release 1.2
