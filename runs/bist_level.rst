@@ -161,7 +161,20 @@ The two steps of ``make views`` ran by hand in the clone while the derivative's 
    FAIL  forwarded_fall_early_clk_ctrl_out_fast_ns  model 0.8700  (block 0.8713, within 0.001)
    FAIL  forwarded_rise_early_clk_ctrl_out_fast_ns  model 0.8980  (block 0.8993, within 0.001)
 
-The late comparisons of the same figures pass within their 5 ps. The read-back of 2.1666 ns is the model's rising table at 15.9 fF (10 fF of load and the pin's 5.9 fF), read linearly between its first two points (2.15622 ns at 1 fF and 2.28587 ns at 187.2 fF). An OpenSTA session on the views' netlist and slow extraction, with the model's constraints and the parasitics read again after each ``set_load``, timed the layout at 2.15962 ns with no load, 2.16046 ns at 1 fF, 2.16793 ns at 10 fF, 2.29026 ns at 181.3 fF and 2.29420 ns at 187.2 fF. The writer's table thus lies 3.4 to 4.2 ps below the layout at its first point and 4.4 to 8.3 ps below it at its second. Read without timing the new load again, the same session gave 2.15962 ns for every load up to 5 fF and 2.28536 ns at 187.2 fF, close to the table's second point. Why the writer's values differ was not settled, and the views were not changed. ``vdll_top``'s forwarded clock reads 0.9 ps early in the same comparison.
+The late comparisons of the same figures pass within their 5 ps. The read-back of 2.1666 ns is the model's rising table at 15.9 fF (10 fF of load and the pin's 5.9 fF), read linearly between its first two points (2.15622 ns at 1 fF and 2.28587 ns at 187.2 fF). An OpenSTA session on the views' netlist and slow extraction, with the model's constraints and the parasitics read again after each ``set_load``, timed the layout at 2.15962 ns with no load, 2.16046 ns at 1 fF, 2.16793 ns at 10 fF, 2.29026 ns at 181.3 fF and 2.29420 ns at 187.2 fF. The writer's table thus lies 3.4 to 4.2 ps below the layout at its first point and 4.4 to 8.3 ps below it at its second. Read without timing the new load again, the same session gave 2.15962 ns for every load up to 5 fF and 2.28536 ns at 187.2 fF, close to the table's second point. Why the writer's values differ was not settled, and the views were not changed. ``vdll_top``'s forwarded clock reads 0.9 ps early in the same comparison. The same session's path report shows where the two layouts differ:
+
+.. code-block:: text
+
+   vdll12
+      0.0914    0.5811    0.4884    1.8652 ^ output2347/X (sg13g2_buf_1)
+                0.5823    0.0216    1.8868 ^ port_buffer_clk_ctrl_out/A (sg13g2_buf_8)
+      0.0159    0.0607    0.2791    2.1658 ^ port_buffer_clk_ctrl_out/X (sg13g2_buf_8)
+   vdll_top
+      0.0134    0.0972    0.1402    1.8585 ^ output2286/X (sg13g2_buf_1)
+                0.0973    0.0014    1.8599 ^ port_buffer_clk_ctrl_out/A (sg13g2_buf_8)
+      0.0137    0.0343    0.1356    1.9955 ^ port_buffer_clk_ctrl_out/X (sg13g2_buf_8)
+
+In ``vdll12`` the port buffer takes its input from a ``sg13g2_buf_1`` that drives 91 fF of wire, with 0.58 ns of slew, where ``vdll_top``'s drives 13 fF. Sign-off's slew limits hold on both.
 
 ``scripts/report_margin.tcl``, a session a corner on the views' extractions: ``vdll_top`` accumulator loop +2.255 ns at the slow corner (``accumulator[64]``), ``s_axi_rdata[0]`` slew 0.453 ns into 0.554 pF at the slow corner and output hold +0.361 ns at the fast corner; ``vdll12`` accumulator loop +2.406 ns (``accumulator[63]``), ``s_axi_rdata[0]`` slew 0.468 ns into 0.559 pF and output hold +0.277 ns.
 

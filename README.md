@@ -48,7 +48,7 @@ Placement of release 1.2's layout coloured by unit (`make images`, run release-5
 
 Closed: the specification and review table (`doc/`), the bit-exact reference model and its tests, the RTL at full size, the testbench against the model (12 runs), coverage and mutants, constraints for `func` and `shift`, synthesis, the frozen outline, floorplan, power grid with core Metal5 stripes, scan stitching, the clock tree with its trunk and clock nets on Metal4 and Metal5, decaps, routing, antenna repair, the post-route repair stage, GDS and the hand-off views of `vdll_top`; release 1.3's functional ECO; the derivative `vdll12` with its plan, review (R34 to R40) and spare cells; the BIST level change and the own check of the reset assertion paths; the sign-off of all four layouts by run release-10.
 
-Open, hand-off views of `vdll12`: on run release-10's layout they pass 29 of 33 read-back comparisons. The early models give `clk_ctrl_out` 1.3 to 1.4 ps earlier than the layout does at both corners, against the early figures' tolerance of 1 ps, and the late models are within their 5 ps. At the slow corner the model writer's table for the rising output lies 3.4 to 4.2 ps below the layout's delay at 1 fF and 4.4 to 8.3 ps below it at 187 fF (the ranges count the pin's own 5.9 fF in or out), with the layout timed in OpenSTA with its parasitics read again at each load, so the table does not follow the layout's load dependence. The cause inside the writer was not found, and no fix has been made. The views of `vdll_top` pass all 33, with the same output 0.9 ps early.
+Open, hand-off views of `vdll12`: on run release-10's layout they pass 29 of 33 read-back comparisons. The early models give `clk_ctrl_out` 1.3 to 1.4 ps earlier than the layout does at both corners, against the early figures' tolerance of 1 ps, and the late models are within their 5 ps. At the slow corner the model writer's table for the rising output lies 3.4 to 4.2 ps below the layout's delay at 1 fF and 4.4 to 8.3 ps below it at 187 fF (the ranges count the pin's own 5.9 fF in or out), with the layout timed in OpenSTA with its parasitics read again at each load, so the table does not follow the layout's load dependence. The cause inside the writer was not found, and no fix has been made. The views of `vdll_top` pass all 33, with the same output 0.9 ps early. The two layouts differ ahead of the pin: in `vdll12` the port buffer of `clk_ctrl_out` is fed by an `sg13g2_buf_1` (`output2347`) that drives 91 fF of wire, with a slew of 0.58 ns at its output at the slow corner, against 13 fF and 0.10 ns in `vdll_top`. Sign-off's slew limits hold there.
 
 Open, reset assertion: the own check times the assertion into the SRAM pins and the bus slave's data inputs only. Assertion into core registers that are in reset themselves is not timed, and the derivative's repair sets those paths false. Release 1.3's layout keeps its miss of -0.221 ns into `irq`, reported and not judged, since it is now only the ECO's start.
 
