@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source flow/route.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -338,6 +338,11 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
 
+# antenna diodes at the SRAMs for the pins and loads that the change moved to new nets
+# (flow/macro_diodes.tcl); they take room beside their pins as the other new cells do
+source flow/macro_diodes.tcl
+place_macro_diodes ECO_MACRO_DIODE 20.0
+
 # a cell of the start keeps its size, so that it keeps its place
 set restored 0
 foreach inst [$block getInsts] {
@@ -391,6 +396,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
+report_macro_diodes 50.0
 set_placement_padding -global -left 0 -right 0
 puts "eco: [fill_emptied_sites] fill cells over sites that the change emptied"
 global_connect

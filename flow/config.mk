@@ -46,6 +46,8 @@ export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/pdn_check.tcl
 
 # placement
+# an antenna diode beside each SRAM input, fixed before the logic is placed (flow/macro_diodes.tcl)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/place_diodes.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pin_place.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/place_post.tcl
@@ -81,7 +83,8 @@ export SETUP_SLACK_MARGIN = 0.2
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
+# the routing settings (flow/route.tcl), then antenna diodes for the pins and loads at the SRAMs that have none
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 export PRE_DETAIL_ROUTE_TCL = flow/decap.tcl

@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source flow/route.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -280,6 +280,10 @@ buffer_output_ports
 
 buffer_macro_inputs $::env(REPORTS_DIR)/eco_slew_2.rpt 2
 
+# antenna diodes at the SRAMs for the pins and loads that the repair moved to new nets (flow/macro_diodes.tcl)
+source flow/macro_diodes.tcl
+place_macro_diodes ECO_MACRO_DIODE 20.0
+
 # legal places for new and resized cells
 # Every other cell is locked, so the registers and the clock tree keep their places and wires.
 set locked {}
@@ -298,6 +302,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
+report_macro_diodes 50.0
 source flow/decap.tcl
 
 report_figures "after repair, new and changed nets estimated"

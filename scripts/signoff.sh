@@ -39,6 +39,11 @@ record() {
 # the start of a later ECO and no longer delivered
 judged=${RESET_PATHS_JUDGED:-1}
 
+# the process antenna rules under the stricter reading, with the metal and gates inside the SRAMs, on the
+# GDS; it runs beside the other checks and is collected at the end
+bash scripts/check_antenna_strict.sh "$results/6_final.gds" vdll_top "$own/antenna_strict" 2 > "$own/antenna_strict.log" 2>&1 &
+antenna=$!
+
 # feed points
 # the configuration's feed points are generated from the floorplan, so they must match the layout being signed off
 power=$(python3 -c 'import sys, tomllib; print(" ".join(p for p in tomllib.load(open(sys.argv[1], "rb"))["include"] if p.endswith(".power.toml")))' "$config")
@@ -104,6 +109,11 @@ record "utilization and region densities" "${PIPESTATUS[0]}"
 
 CHECK_GDS=$results/6_final.gds "${PYTHON_EXE:-python3}" scripts/check_tm2.py 2>&1 | tee "$own/tm2.log"
 record "TopMetal2" "${PIPESTATUS[0]}"
+
+wait $antenna
+code=$?
+cat "$own/antenna_strict.log"
+record "antenna rules, stricter reading" "$code"
 
 echo
 cat "$summary"

@@ -1,0 +1,280 @@
+# antenna diodes at the SRAMs
+# OpenROAD's antenna check reads an SRAM pin's gate area from its LEF but neither the metal inside the macro
+# nor the rule that a driver or diode protects a gate only from the metal layer that joins it, so nets across
+# an SRAM's edge can break the process rule (cumulative metal over gate area of 200) in the GDS while the
+# flow's check passes. The macro's own wire takes up to 41% of that limit at an input. Each SRAM input
+# therefore gets an sg13g2_antennanp beside its pin, and each gate that an SRAM output drives gets one beside
+# it, so that the diode joins the gate through the lowest metal of the route. The diode's 2.0 um2 of
+# diffusion lies above the 0.16 um2 at which the technology's rule counts a diode.
+#
+# place_macro_diodes PREFIX REACH adds a diode, named PREFIX_N, wherever a pin has none of its net within
+# REACH um, and places it at the pin: for an SRAM input just outside the macro's keep-out on the pin's edge,
+# for a load at the load's own place. The caller legalizes the new cells. It returns the new instances.
+# report_macro_diodes REACH prints, after legalization, how far each pin lies from its nearest diode and
+# fails if any pin has none within REACH um.
+
+proc macro_diode_targets {} {
+    set block [ord::get_db_block]
+    set targets {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set macro [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set direction [[$iterm getMTerm] getIoType]
+            if {$direction eq "INPUT"} {
+                lappend targets [list $net $iterm [macro_pin_target $macro [$iterm getBBox]]]
+            } elseif {$direction eq "OUTPUT"} {
+                foreach load [$net getITerms] {
+                    set load_inst [$load getInst]
+                    if {$load eq $iterm || ![$load isInputSignal] || [[$load_inst getMaster] isBlock]
+                        || [[$load_inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                        continue
+                    }
+                    set box [$load getBBox]
+                    lappend targets [list $net $load \
+                        [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+                }
+            }
+        }
+    }
+    return $targets
+}
+
+# a point just outside the macro's keep-out, across the edge that the pin lies on
+proc macro_pin_target {macro pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set offset [expr {round(($::sram_halo_pin_edge + 1.0) * $dbu)}]
+    set edges [list \
+        [expr {$y - [$macro yMin]}] [list $x [expr {[$macro yMin] - $offset}]] \
+        [expr {[$macro yMax] - $y}] [list $x [expr {[$macro yMax] + $offset}]] \
+        [expr {$x - [$macro xMin]}] [list [expr {[$macro xMin] - $offset}] $y] \
+        [expr {[$macro xMax] - $x}] [list [expr {[$macro xMax] + $offset}] $y]]
+    set best {}
+    foreach {distance point} $edges {
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $point]
+        }
+    }
+    return [lindex $best 1]
+}
+
+# the distance in um from a point to the nearest placed diode on the net, or -1 where it has none
+proc nearest_diode {net point} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign $point x y
+    set nearest -1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" || [$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x)
+            + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+        if {$nearest < 0 || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    return $nearest
+}
+
+proc place_macro_diodes {prefix reach} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    if {$master eq "NULL"} {
+        error "macro diodes: no sg13g2_antennanp in the libraries"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set half_width [expr {[$master getWidth] / 2}]
+    set half_height [expr {[$master getHeight] / 2}]
+    set added {}
+    set count 0
+    foreach target [macro_diode_targets] {
+        lassign $target net iterm point
+        set distance [nearest_diode $net $point]
+        if {$distance >= 0 && $distance <= $reach} {
+            continue
+        }
+        while {[$block findInst ${prefix}_[incr count]] ne "NULL"} {}
+        set diode [odb::dbInst_create $block $master ${prefix}_$count]
+        lassign $point x y
+        $diode setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend added $diode
+    }
+    puts "macro diodes: [llength $added] added as $prefix\_N"
+    return $added
+}
+
+proc report_macro_diodes {reach} {
+    set targets [macro_diode_targets]
+    set worst 0.0
+    set far {}
+    foreach target $targets {
+        lassign $target net iterm point
+        set distance [nearest_diode $net $point]
+        if {$distance < 0 || $distance > $reach} {
+            lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($distance um)"
+        } else {
+            set worst [expr {max($worst, $distance)}]
+        }
+    }
+    set distances [lsort -real [lmap target $targets {nearest_diode [lindex $target 0] [lindex $target 2]}]]
+    set median [lindex $distances [expr {[llength $distances] / 2}]]
+    set within 0
+    foreach distance $distances {
+        if {$distance >= 0 && $distance <= 10.0} {
+            incr within
+        }
+    }
+    puts [format "macro diodes: %d pins, nearest diode at a median of %.1f um and at most %.1f um from its target, %d within 10 um" \
+        [llength $targets] $median $worst $within]
+    if {[llength $far]} {
+        error "macro diodes: [llength $far] pins without a diode within $reach um: [lrange $far 0 19]"
+    }
+}
+
+# fix_macro_input_diodes PREFIX places a diode for each SRAM input before global placement, while the rows
+# beside the macros are still free: on the rows just outside the keep-out of the pin's edge, at the free
+# sites nearest the pin, with the diode's pin under the SRAM pin where it can be. The diodes are FIRM (fixed), so
+# the placer puts the logic around them and no later legalization moves them. Loads of SRAM outputs get
+# theirs at global routing (place_macro_diodes), once they have a place.
+proc fix_macro_input_diodes {prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    if {$master eq "NULL"} {
+        error "macro diodes: no sg13g2_antennanp in the libraries"
+    }
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set sites [expr {[$master getWidth] / $site_width}]
+    # the diode's own pin lies 0.38 to 1.05 um from its left edge
+    set pin_offset [expr {round(0.7 * $dbu)}]
+    set halo [expr {round($::sram_halo_pin_edge * $dbu)}]
+
+    # rows by their lower edge, and the sites that placed cells and placement blockages take
+    set rows [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        dict set rows $y [list $x [expr {$x + [$row getSiteCount] * $site_width}] [$row getOrient] \
+            [[$row getSite] getHeight]]
+    }
+    set taken [dict create]
+    proc mark {taken_var y x1 x2 x0 site_width} {
+        upvar 1 $taken_var taken
+        for {set s [expr {($x1 - $x0) / $site_width}]} {$x0 + $s * $site_width < $x2} {incr s} {
+            dict set taken $y,$s 1
+        }
+    }
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict for {y row} $rows {
+        lassign $row x0 x1 orient height
+        foreach box $obstacles {
+            lassign $box bx1 by1 bx2 by2
+            if {$by1 < $y + $height && $by2 > $y && $bx1 < $x1 && $bx2 > $x0} {
+                mark taken $y [expr {max($bx1, $x0)}] [expr {min($bx2, $x1)}] $x0 $site_width
+            }
+        }
+    }
+    set ys [lsort -integer [dict keys $rows]]
+
+    set count 0
+    set worst 0.0
+    set total 0.0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set macro [$inst getBBox]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set box [$iterm getBBox]
+            lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        }
+        foreach pin [lsort -integer -index 0 $pins] {
+            lassign $pin px py iterm
+            # the rows outside the keep-out across the pin's edge, nearest first
+            if {$py - [$macro yMin] <= [$macro yMax] - $py} {
+                set candidates [lreverse [lmap y $ys {expr {$y + [lindex [dict get $rows $y] 3] <= [$macro yMin] - $halo ? $y : [continue]}}]]
+            } else {
+                set candidates [lmap y $ys {expr {$y >= [$macro yMax] + $halo ? $y : [continue]}}]
+            }
+            set best {}
+            foreach y [lrange $candidates 0 5] {
+                lassign [dict get $rows $y] x0 x1 orient height
+                set ideal [expr {round(double($px - $pin_offset - $x0) / $site_width)}]
+                for {set step 0} {$step < 200} {incr step} {
+                    set found {}
+                    foreach s [list [expr {$ideal - $step}] [expr {$ideal + $step}]] {
+                        if {$s < 0 || $x0 + ($s + $sites) * $site_width > $x1} {
+                            continue
+                        }
+                        set free 1
+                        for {set k 0} {$k < $sites} {incr k} {
+                            if {[dict exists $taken $y,[expr {$s + $k}]]} {
+                                set free 0
+                                break
+                            }
+                        }
+                        if {$free} {
+                            set found $s
+                            break
+                        }
+                    }
+                    if {$found ne {}} {
+                        break
+                    }
+                }
+                if {$found eq {}} {
+                    continue
+                }
+                set x [expr {$x0 + $found * $site_width}]
+                set distance [expr {abs($x + $pin_offset - $px) + abs($y + $height / 2 - $py)}]
+                if {$best eq {} || $distance < [lindex $best 0]} {
+                    set best [list $distance $y $x $found]
+                }
+            }
+            if {$best eq {}} {
+                error "macro diodes: no free site near [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            lassign $best distance y x s
+            while {[$block findInst ${prefix}_[incr count]] ne "NULL"} {}
+            set diode [odb::dbInst_create $block $master ${prefix}_$count]
+            $diode setOrient [lindex [dict get $rows $y] 2]
+            $diode setLocation $x $y
+            $diode setPlacementStatus FIRM
+            [$diode findITerm A] connect [$iterm getNet]
+            for {set k 0} {$k < $sites} {incr k} {
+                dict set taken $y,[expr {$s + $k}] 1
+            }
+            set worst [expr {max($worst, $distance / double($dbu))}]
+            set total [expr {$total + $distance / double($dbu)}]
+        }
+    }
+    puts [format "macro diodes: %d fixed beside SRAM inputs as %s_N, %.1f um from the pin on average, at most %.1f um" \
+        $count $prefix [expr {$count ? $total / $count : 0}] $worst]
+}
