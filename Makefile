@@ -18,7 +18,7 @@ REPORTS = build/flow/reports/ihp-sg13g2/vdll/$(FLOW_VARIANT)
 ci: test eco-test check early vdll12-function vdll12-check vdll12-early
 
 test:
-	python3 -m pytest -q tests eco/tests
+	python3 -m pytest -q tests eco/tests scripts/tests
 	bash scripts/xcheck_reset.sh
 	signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
