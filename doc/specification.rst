@@ -494,6 +494,13 @@ Setup is repaired to 0.2 ns of slack from the clock tree on, so that the worst p
 
 The derivative's post-route repair (setting ``reset_assertion_arcs``) also times the reset assertion with the preset and clear arcs switched on. Only the paths into the SRAM pins and the bus slave's data inputs stay timed there: the other registers and clock gates that a clear arc reaches are in reset themselves, the ports are low, and the divider's synchronizer stops ``clk_ctrl``, so those paths are set false in the repair's session. On run d1's global route the core reset reached ``A_MEN`` of ``u_gain0_ram`` 0.104 ns late by the estimate, through a cleared ``gain_bank`` and gates that the functional path, 2.3 ns earlier, had left small. With the arcs on and nothing set false, the repair saw -8.99 ns of setup on paths that do not matter and left a functional path at -0.151 ns (run d1, first repair).
 
+Antenna diodes at the SRAMs
+---------------------------
+
+The process rule limits the cumulative metal area joined to a gate, over that gate's area, to 200, and a driver or diode protects the gate only from the metal layer that joins it. The flow's antenna check reads an SRAM pin's gate area from the macro's LEF, but not the metal inside the macro, which takes up to 41% of the limit at an input, and the kit's antenna deck counts a diode joined through any layer. A net across an SRAM's edge can therefore break the rule in the GDS while both pass. Before global routing, each SRAM input (1,026 in either block) gets an ``sg13g2_antennanp`` of its own, fixed on the free sites nearest its pin on the six rows outside the macro's keep-out, and each gate that an SRAM output drives gets one beside it, legalized with every other cell locked, so that the tree stage's placement stays as it is. The post-route and functional ECO stages give one to a pin or load that their repair has moved to a new net where that net has none within 50 um, and each stage fails where a pin is left with none within 50 um. The diode's 2.0 um2 of diffusion lies above the 0.16 um2 from which the rule counts a diode.
+
+Sign-off's own checks run the kit's antenna deck under the stricter reading on each GDS, with the macros' metal and gates (``scripts/check_antenna_strict.sh``), and fail on any gate that breaks a rule.
+
 Functional ECO
 --------------
 

@@ -341,7 +341,7 @@ foreach net [$block getNets] {
 # antenna diodes at the SRAMs for the pins and loads that the change moved to new nets
 # (flow/macro_diodes.tcl); they take room beside their pins as the other new cells do
 source flow/macro_diodes.tcl
-place_macro_diodes ECO_MACRO_DIODE 20.0
+place_macro_diodes ECO_MACRO_DIODE 50.0
 
 # a cell of the start keeps its size, so that it keeps its place
 set restored 0

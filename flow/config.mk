@@ -46,8 +46,6 @@ export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/pdn_check.tcl
 
 # placement
-# an antenna diode beside each SRAM input, fixed before the logic is placed (flow/macro_diodes.tcl)
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/place_diodes.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pin_place.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/place_post.tcl

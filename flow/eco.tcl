@@ -282,7 +282,7 @@ buffer_macro_inputs $::env(REPORTS_DIR)/eco_slew_2.rpt 2
 
 # antenna diodes at the SRAMs for the pins and loads that the repair moved to new nets (flow/macro_diodes.tcl)
 source flow/macro_diodes.tcl
-place_macro_diodes ECO_MACRO_DIODE 20.0
+place_macro_diodes ECO_MACRO_DIODE 50.0
 
 # legal places for new and resized cells
 # Every other cell is locked, so the registers and the clock tree keep their places and wires.

@@ -1,12 +1,13 @@
-# ahead of global routing: the routing settings, then an antenna diode for each SRAM pin and each gate that
-# an SRAM drives that has none of its net within 20 um (flow/macro_diodes.tcl): the loads, which had no
-# place when the pins' diodes were fixed, and any pin that the repair since moved to a new net
-# Every other cell is locked while the new diodes are legalized, so the tree stage's placement stays as it is.
+# ahead of global routing: the routing settings, then the antenna diodes at the SRAMs (flow/macro_diodes.tcl)
+# Each SRAM input gets a fixed diode on the free sites nearest its pin, and each gate that an SRAM output
+# drives gets one beside it, legalized with every other cell locked, so the tree stage's placement stays as
+# it is.
 source flow/route.tcl
 source flow/setup.tcl
 source flow/macro_diodes.tcl
 
-set diodes [place_macro_diodes MACRO_DIODE 20.0]
+fix_macro_input_diodes MACRO_PIN_DIODE 50.0
+set diodes [place_macro_diodes MACRO_DIODE 50.0]
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {$inst ni $diodes && [$inst getPlacementStatus] eq "PLACED"} {

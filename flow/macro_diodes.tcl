@@ -143,12 +143,11 @@ proc report_macro_diodes {reach} {
     }
 }
 
-# fix_macro_input_diodes PREFIX places a diode for each SRAM input before global placement, while the rows
-# beside the macros are still free: on the rows just outside the keep-out of the pin's edge, at the free
-# sites nearest the pin, with the diode's pin under the SRAM pin where it can be. The diodes are FIRM (fixed), so
-# the placer puts the logic around them and no later legalization moves them. Loads of SRAM outputs get
-# theirs at global routing (place_macro_diodes), once they have a place.
-proc fix_macro_input_diodes {prefix} {
+# fix_macro_input_diodes PREFIX REACH gives each SRAM input whose net has no diode within REACH um of the pin
+# a diode on the free sites nearest that pin, on the six rows outside the macro's keep-out across the pin's
+# edge, with the diode's pin under the SRAM pin where it can be, and fixes it (FIRM), so that no later
+# legalization moves it. Placed cells and placement blockages are kept clear of. It returns the new diodes.
+proc fix_macro_input_diodes {prefix reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -199,6 +198,7 @@ proc fix_macro_input_diodes {prefix} {
     set ys [lsort -integer [dict keys $rows]]
 
     set count 0
+    set added {}
     set worst 0.0
     set total 0.0
     foreach inst [$block getInsts] {
@@ -213,7 +213,12 @@ proc fix_macro_input_diodes {prefix} {
                 continue
             }
             set box [$iterm getBBox]
-            lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set distance [nearest_diode $net $point]
+            if {$distance >= 0 && $distance <= $reach} {
+                continue
+            }
+            lappend pins [list {*}$point $iterm]
         }
         foreach pin [lsort -integer -index 0 $pins] {
             lassign $pin px py iterm
@@ -268,6 +273,7 @@ proc fix_macro_input_diodes {prefix} {
             $diode setLocation $x $y
             $diode setPlacementStatus FIRM
             [$diode findITerm A] connect [$iterm getNet]
+            lappend added $diode
             for {set k 0} {$k < $sites} {incr k} {
                 dict set taken $y,[expr {$s + $k}] 1
             }
@@ -275,6 +281,8 @@ proc fix_macro_input_diodes {prefix} {
             set total [expr {$total + $distance / double($dbu)}]
         }
     }
+    set placed [llength $added]
     puts [format "macro diodes: %d fixed beside SRAM inputs as %s_N, %.1f um from the pin on average, at most %.1f um" \
-        $count $prefix [expr {$count ? $total / $count : 0}] $worst]
+        $placed $prefix [expr {$placed ? $total / $placed : 0}] $worst]
+    return $added
 }

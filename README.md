@@ -4,7 +4,7 @@ Icefield-VDLL is the vector delay lock loop of a GEO spacecraft GPS receiver. It
 
 <img src="runs/final_layout.png" width="420" alt="routed layout">
 
-Two blocks are delivered. `vdll_top` is release 1.3's layout with the BIST level change, a functional ECO that stops a level held on `bist_start` through a reset from starting a memory BIST run. `vdll12` is the 12-channel derivative, built with spare cells and the same change in an outline of its own. Both are signed off by run release-10, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` from a clean checkout of commit 258163f with an empty `build/`. It ended SIGNOFF PASS on each of the four layouts that it builds and judges (release 1.2's, release 1.3's, the delivered `vdll_top` and `vdll12`). Every own script passed but the reset assertion check on release 1.3's layout, which is reported and not judged (see BIST level change and reset assertion timing), and the run wrote their rows into `runs/signoff.csv`. `signoff run --release` then passed the release bars on the same layouts of the delivered `vdll_top` (SIGNOFF PASS, 31 checks) and of `vdll12` (SIGNOFF PASS, 30 checks), the record among them. Later commits change documents and run records only. Release 1.5, the metal-only change R26 on the derivative, is not signed off (see Release 1.5).
+Two blocks are delivered. `vdll_top` is release 1.3's layout with the BIST level change, a functional ECO that stops a level held on `bist_start` through a reset from starting a memory BIST run. `vdll12` is the 12-channel derivative, built with spare cells and the same change in an outline of its own. Both are signed off by run release-10, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` from a clean checkout of commit 258163f with an empty `build/`. It ended SIGNOFF PASS on each of the four layouts that it builds and judges (release 1.2's, release 1.3's, the delivered `vdll_top` and `vdll12`). Every own script passed but the reset assertion check on release 1.3's layout, which is reported and not judged (see BIST level change and reset assertion timing), and the run wrote their rows into `runs/signoff.csv`. `signoff run --release` then passed the release bars on the same layouts of the delivered `vdll_top` (SIGNOFF PASS, 31 checks) and of `vdll12` (SIGNOFF PASS, 30 checks), the record among them. Later commits add antenna diodes at the SRAMs to the flow and a stricter antenna check to sign-off's own checks (see Closed and open, antennas at the SRAMs). Run release-10's layouts were built before that change, and no layout with the diodes has yet been built or signed off. Release 1.5, the metal-only change R26 on the derivative, is not signed off (see Release 1.5).
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Every figure comes from run release-10 unless the row names another run. Timing 
 | signals on Metal1 to Metal5, nothing on TopMetal2 | | 0 shapes on TopMetal2, TM2.bR spacing met (own check) | the same |
 | power grid | Metal5 and TopMetal1 | Metal5 stripe pairs over the rails every 75.6 um, TopMetal1 supply pins, Metal5 over each SRAM | the same |
 | static IR drop | 3% per rail | 0.854 mV (0.071%) worst, with the assumed TopMetal2 feed points | 0.755 mV (0.063%) |
-| DRC, LVS, antennas | clean, no waiver | clean | clean |
+| DRC, LVS, antennas | clean, no waiver | clean in sign-off; the stricter antenna check was not run on this layout (see Closed and open) | clean in sign-off; under the stricter reading of the antenna rule a net into `u_gain0_ram` breaks it (see Closed and open) |
 | scan | 8 chains, shift at 25 MHz | 831 to 854 flip-flops a chain; the shift simulation passes on all 8 chains of the final netlist | 1,129 to 1,131 flip-flops a chain; the shift simulation passes on all 8 |
 | coverage, lines and branches | 90% each | 99.21% and 98.52% | 99.27% and 98.63% |
 | mutants, all and control logic | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 |
@@ -49,6 +49,8 @@ Placement of release 1.2's layout coloured by unit (`make images`, run release-5
 Closed: the specification and review table (`doc/`), the bit-exact reference model and its tests, the RTL at full size, the testbench against the model (12 runs), coverage and mutants, constraints for `func` and `shift`, synthesis, the frozen outline, floorplan, power grid with core Metal5 stripes, scan stitching, the clock tree with its trunk and clock nets on Metal4 and Metal5, decaps, routing, antenna repair, the post-route repair stage, GDS and the hand-off views of `vdll_top`; release 1.3's functional ECO; the derivative `vdll12` with its plan, review (R34 to R40) and spare cells; the BIST level change and the own check of the reset assertion paths; the sign-off of all four layouts by run release-10.
 
 Open, hand-off views of `vdll12`: on run release-10's layout they pass 29 of 33 read-back comparisons. The early models give `clk_ctrl_out` 1.3 to 1.4 ps earlier than the layout does at both corners, against the early figures' tolerance of 1 ps, and the late models are within their 5 ps. At the slow corner the model writer's table for the rising output lies 3.4 to 4.2 ps below the layout's delay at 1 fF and 4.4 to 8.3 ps below it at 187 fF (the ranges count the pin's own 5.9 fF in or out), with the layout timed in OpenSTA with its parasitics read again at each load, so the table does not follow the layout's load dependence. The cause inside the writer was not found, and no fix has been made. The views of `vdll_top` pass all 33, with the same output 0.9 ps early. The two layouts differ ahead of the pin: in `vdll12` the port buffer of `clk_ctrl_out` is fed by an `sg13g2_buf_1` (`output2347`) that drives 91 fF of wire, with a slew of 0.58 ns at its output at the slow corner, against 13 fF and 0.10 ns in `vdll_top`. Sign-off's slew limits hold there.
+
+Open, antennas at the SRAMs: the process rule counts a driver or diode only from the metal layer that joins it, and neither the flow's antenna check, which does not see the metal and gates inside a macro, nor the kit's antenna deck in sign-off, which counts a diode joined through any layer, reads it so. Under that reading, on the kit's deck with the macros' metal and gates, `vdll12`'s layout as built from commit e321056 (equal to run release-10's) breaks the rule at `u_gain0_ram` pin `A_BIST_ADDR[7]` (net `net18415`): a ratio of 243 on Metal4 against 200. The stricter check was not run on run release-10's layouts in this checkout, so other nets at the SRAMs may break it too, in both blocks. The flow now fixes an `sg13g2_antennanp` beside each SRAM input and puts one beside each gate that an SRAM output drives before global routing, and the ECO stages add one for a pin or load moved to a new net (specification, Antenna diodes at the SRAMs). `scripts/check_antenna_strict.sh` runs the stricter reading on each GDS among `make signoff`'s own checks and fails on any gate that breaks the rule; its test (`scripts/tests`) shows it failing on a gate on a large Metal1 plate and passing once a diode joins that plate. Not done yet: the four layouts rebuilt with the diodes, their sign-off with the stricter check, the record and the release bars, and the hand-off views. Until then the delivered layouts are run release-10's, without the diodes.
 
 Open, reset assertion: the own check times the assertion into the SRAM pins and the bus slave's data inputs only. Assertion into core registers that are in reset themselves is not timed, and the derivative's repair sets those paths false. Release 1.3's layout keeps its miss of -0.221 ns into `irq`, reported and not judged, since it is now only the ECO's start.
 
@@ -97,9 +99,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests and the test of the ECO cone copy's match proof (`eco/tests`), the four-state reset check, `signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants`, then for release 1.3 the patched copy's model tests, its four-state reset check, its hand mutants (with the long run to the count's hold at 0xFFFF) and `signoff run signoff/vdll_saturation.toml --only lock,design,bench`, and for the delivered `vdll_top` `signoff run signoff/vdll_bist_level.toml --only lock,design,bench` (`make eco-test`), the flow through detailed placement with the scan chains stitched (it stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check (outline, utilization, keep-outs, pin sides, macro orientation, region densities, routing layers and the scan chains), and `signoff run --early` on the placed database. For the 12-channel derivative it then runs `signoff run signoff/vdll12.toml --only lock,design,bench` on the patched copy (`make vdll12-function`), its flow through detailed placement with the floorplan check (`make vdll12-check`), and `signoff run --early` on its placed database (`make vdll12-early`).
+It runs the model tests, the test of the ECO cone copy's match proof (`eco/tests`) and the stricter antenna check's test on two small layouts (`scripts/tests`), the four-state reset check, `signoff run signoff/vdll.toml --only lock,design,bench,coverage,mutants`, then for release 1.3 the patched copy's model tests, its four-state reset check, its hand mutants (with the long run to the count's hold at 0xFFFF) and `signoff run signoff/vdll_saturation.toml --only lock,design,bench`, and for the delivered `vdll_top` `signoff run signoff/vdll_bist_level.toml --only lock,design,bench` (`make eco-test`), the flow through detailed placement with the scan chains stitched (it stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check (outline, utilization, keep-outs, pin sides, macro orientation, region densities, routing layers and the scan chains), and `signoff run --early` on the placed database. For the 12-channel derivative it then runs `signoff run signoff/vdll12.toml --only lock,design,bench` on the patched copy (`make vdll12-function`), its flow through detailed placement with the floorplan check (`make vdll12-check`), and `signoff run --early` on its placed database (`make vdll12-early`).
 
-`make signoff` builds release 1.2's layout from a clean checkout, synthesis to GDS and then the post-route repair (`make eco`, which repairs slew, setup and hold on sign-off's own extraction and pads the earliest clock sinks), runs the floorplan check and `signoff run signoff/vdll.toml` on the repaired layout with the project's own checks, and beside that sign-off runs release 1.3's ECO stage (`make eco-saturation`) on the repaired database. It then runs `signoff run signoff/vdll_saturation.toml` and the own checks on the ECO layout, and beside them the BIST level change's ECO stage on release 1.3's layout (`make eco-bist-level`), then `signoff run signoff/vdll_bist_level.toml` and the own checks on that layout, the delivered `vdll_top`. Release 1.3's layout is now only that ECO's start, so its reset assertion check is reported and not judged. Beside the base's flow, on 6 threads of its own, it builds the 12-channel derivative's layout from its patched sources to GDS with its post-route repair and floorplan check, and then runs `signoff run signoff/vdll12.toml` on the derivative's layout with the own checks. It fails if any check of the four configurations fails, the record among them. The change R26 of release 1.5 stays outside `make ci` and `make signoff` (see Release 1.5). The own checks cover what the sign-off command does not measure: the scan shift simulation through all 8 chains on the final netlist (`scripts/scan_shift.sh`, Icarus), the four-state reset simulation (`scripts/xcheck_reset.sh`), clock insertion delay and skew and the `scan_en` insertion delay on the extracted layout at each corner (`scripts/check_clock.tcl`), the reset assertion paths with preset and clear arcs at each corner (`scripts/check_reset_paths.tcl`), utilization and region densities (`scripts/check_layout.tcl`), nothing on TopMetal2 and the TM2.bR spacing (`scripts/check_tm2.py`), and the IR-drop feed points against the layout (`scripts/power_sources.tcl`, which writes `signoff/vdll.power.toml` and `signoff/vdll12.power.toml`). The SDC sets no clock-path slew limit, so no own clock-slew check is run. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `FLOW_VARIANT` selects the build folder (default `base`).
+`make signoff` builds release 1.2's layout from a clean checkout, synthesis to GDS and then the post-route repair (`make eco`, which repairs slew, setup and hold on sign-off's own extraction and pads the earliest clock sinks), runs the floorplan check and `signoff run signoff/vdll.toml` on the repaired layout with the project's own checks, and beside that sign-off runs release 1.3's ECO stage (`make eco-saturation`) on the repaired database. It then runs `signoff run signoff/vdll_saturation.toml` and the own checks on the ECO layout, and beside them the BIST level change's ECO stage on release 1.3's layout (`make eco-bist-level`), then `signoff run signoff/vdll_bist_level.toml` and the own checks on that layout, the delivered `vdll_top`. Release 1.3's layout is now only that ECO's start, so its reset assertion check is reported and not judged. Beside the base's flow, on 6 threads of its own, it builds the 12-channel derivative's layout from its patched sources to GDS with its post-route repair and floorplan check, and then runs `signoff run signoff/vdll12.toml` on the derivative's layout with the own checks. It fails if any check of the four configurations fails, the record among them. The change R26 of release 1.5 stays outside `make ci` and `make signoff` (see Release 1.5). The own checks cover what the sign-off command does not measure: the scan shift simulation through all 8 chains on the final netlist (`scripts/scan_shift.sh`, Icarus), the four-state reset simulation (`scripts/xcheck_reset.sh`), clock insertion delay and skew and the `scan_en` insertion delay on the extracted layout at each corner (`scripts/check_clock.tcl`), the reset assertion paths with preset and clear arcs at each corner (`scripts/check_reset_paths.tcl`), utilization and region densities (`scripts/check_layout.tcl`), nothing on TopMetal2 and the TM2.bR spacing (`scripts/check_tm2.py`), the process antenna rules on the GDS under the stricter reading, with the SRAMs' metal and gates (`scripts/check_antenna_strict.sh`, beside the other checks), and the IR-drop feed points against the layout (`scripts/power_sources.tcl`, which writes `signoff/vdll.power.toml` and `signoff/vdll12.power.toml`). The SDC sets no clock-path slew limit, so no own clock-slew check is run. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `FLOW_VARIANT` selects the build folder (default `base`).
 
 `make views` builds the hand-off views of the delivered `vdll_top`, the BIST level ECO (`VIEWS_VARIANT=saturation` for release 1.3's, `base_eco` for release 1.2's), into `build/views`, and those of the 12-channel derivative into `build/views_vdll12` (GDS, LEF abstract, netlists, SPEF at the slow and fast corners, an early and a late Liberty model at each of them, a standalone SDC for each mode), reads each back and compares it with the block's own figures. The integration notes (`doc/integration.rst`) describe them.
 
