@@ -144,7 +144,7 @@ proc report_macro_diodes {reach} {
 }
 
 # fix_macro_input_diodes PREFIX REACH gives each SRAM input whose net has no diode within REACH um of the pin
-# a diode on the free sites nearest that pin, on the six rows outside the macro's keep-out across the pin's
+# a diode on the free sites nearest that pin, on the twelve rows outside the macro's keep-out across the pin's
 # edge, with the diode's pin under the SRAM pin where it can be, and fixes it (FIRM), so that no later
 # legalization moves it. Placed cells and placement blockages are kept clear of. It returns the new diodes.
 proc fix_macro_input_diodes {prefix reach} {
@@ -229,7 +229,7 @@ proc fix_macro_input_diodes {prefix reach} {
                 set candidates [lmap y $ys {expr {$y >= [$macro yMax] + $halo ? $y : [continue]}}]
             }
             set best {}
-            foreach y [lrange $candidates 0 5] {
+            foreach y [lrange $candidates 0 11] {
                 lassign [dict get $rows $y] x0 x1 orient height
                 set ideal [expr {round(double($px - $pin_offset - $x0) / $site_width)}]
                 for {set step 0} {$step < 200} {incr step} {
