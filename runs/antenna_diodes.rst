@@ -3,9 +3,8 @@ Antenna diodes at the SRAMs
 
 Trials of the antenna diodes at the SRAMs (specification, Antenna diodes at the SRAMs), run in a checkout
 whose synthesis, floorplan, placement and clock tree were made with the flow settings of commit e321056,
-which the diode change leaves as they were up to the clock tree. Both trials ran the flow's global routing stage only
-(``make orfs-grt``, ``make vdll12-orfs-grt``); nothing was routed in detail, and the stricter antenna check
-did not run, since there is no GDS.
+which the diode change leaves as they were up to the clock tree. Both trials ran the flow's global routing stage (``make orfs-grt``, ``make vdll12-orfs-grt``), and a2 then
+detailed routing; the stricter antenna check did not run, since neither has a GDS.
 
 Trial a1, the base (8 channels), commit dbc2169, 8 threads
 -----------------------------------------------------------
@@ -41,5 +40,9 @@ an SRAM input lies 7 um outside the macro's keep-out at best; where the pin rows
 56.8 um from the pin (``u_sat_ram``'s bits 59 and 60 in the derivative). Whether that distance keeps every
 gate within the rule is for the stricter check on the routed GDS, which has not run.
 
-Not run: detailed routing, the post-route repair, the ECO stages, sign-off and the stricter antenna check
+Trial a2 was then routed in detail (``make vdll12-orfs-route``, 6 threads, 41 min 50 s): the router ended
+with 0 violations, the flow's antenna check then found 2 nets, repaired them, and after the second routing
+round found 0 (``build/logs`` of that checkout, ``[INFO ANT-0002] Found 0 net violations``).
+
+Not run: the base's detailed routing, the derivative's finishing and GDS, the post-route repair, the ECO stages, sign-off and the stricter antenna check
 on any layout with the diodes.

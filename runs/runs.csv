@@ -50,4 +50,4 @@ d1,2026-12-27,"02d1104 (flow), b84c21e (first repair), 95738e1 (second repair)",
 mr8,2026-12-27,9b2b213,12,"metal-only stage on run d1's repaired derivative: 58 spare gates, 8 diodes, 316 nets with new wiring; sign-off stopped after structure, equiv, constrained, gatesim and rtl failed on a combinational loop through place14324 and spare_channel2_0_buf_4_0",,,,0,,,bist_level.rst
 release-10,2026-12-27,258163f,8/12,"make signoff SIGNOFF_ARGS=--record from a clean checkout: vdll SIGNOFF PASS (29); vdll_saturation SIGNOFF PASS (30), own reset check reported only; vdll_bist_level SIGNOFF PASS (30); vdll12 SIGNOFF PASS (29); every layout equal to b1's and d1's; release bars passed on vdll_bist_level (31) and vdll12 (30), record among them; figures of vdll_bist_level",0.152,0.000,0.095,0,0,830052,bist_level.rst
 a1,2026-12-28,dbc2169,8,"global routing with the SRAM antenna diodes: 1,026 fixed at SRAM inputs (22.0 um from the pin on average, 38.6 um at most), 224 at SRAM loads; no detailed routing",0.000,0.000,,0,not routed,,antenna_diodes.rst
-a2,2026-12-28,dbc2169,12,"global routing with the SRAM antenna diodes: 1,026 fixed at SRAM inputs (22.9 um from the pin on average, 56.8 um at most), 224 at SRAM loads; no detailed routing",0.000,0.000,,0,not routed,,antenna_diodes.rst
+a2,2026-12-28,dbc2169,12,"global routing with the SRAM antenna diodes: 1,026 fixed at SRAM inputs (22.9 um from the pin on average, 56.8 um at most), 224 at SRAM loads; detailed routing: 0 violations, 0 antenna violations after one repair round; not finished, no GDS",0.000,0.000,,0,0,,antenna_diodes.rst

@@ -50,7 +50,7 @@ Closed: the specification and review table (`doc/`), the bit-exact reference mod
 
 Open, hand-off views of `vdll12`: on run release-10's layout they pass 29 of 33 read-back comparisons. The early models give `clk_ctrl_out` 1.3 to 1.4 ps earlier than the layout does at both corners, against the early figures' tolerance of 1 ps, and the late models are within their 5 ps. At the slow corner the model writer's table for the rising output lies 3.4 to 4.2 ps below the layout's delay at 1 fF and 4.4 to 8.3 ps below it at 187 fF (the ranges count the pin's own 5.9 fF in or out), with the layout timed in OpenSTA with its parasitics read again at each load, so the table does not follow the layout's load dependence. The cause inside the writer was not found, and no fix has been made. The views of `vdll_top` pass all 33, with the same output 0.9 ps early. The two layouts differ ahead of the pin: in `vdll12` the port buffer of `clk_ctrl_out` is fed by an `sg13g2_buf_1` (`output2347`) that drives 91 fF of wire, with a slew of 0.58 ns at its output at the slow corner, against 13 fF and 0.10 ns in `vdll_top`. Sign-off's slew limits hold there.
 
-Open, antennas at the SRAMs: the process rule counts a driver or diode only from the metal layer that joins it, and neither the flow's antenna check, which does not see the metal and gates inside a macro, nor the kit's antenna deck in sign-off, which counts a diode joined through any layer, reads it so. Under that reading, on the kit's deck with the macros' metal and gates, `vdll12`'s layout as built from commit e321056 (equal to run release-10's) breaks the rule at `u_gain0_ram` pin `A_BIST_ADDR[7]` (net `net18415`): a ratio of 243 on Metal4 against 200. The stricter check was not run on run release-10's layouts in this checkout, so other nets at the SRAMs may break it too, in both blocks. The flow now fixes an `sg13g2_antennanp` beside each SRAM input and puts one beside each gate that an SRAM output drives before global routing, and the ECO stages add one for a pin or load moved to a new net (specification, Antenna diodes at the SRAMs). `scripts/check_antenna_strict.sh` runs the stricter reading on each GDS among `make signoff`'s own checks and fails on any gate that breaks the rule; its test (`scripts/tests`) shows it failing on a gate on a large Metal1 plate and passing once a diode joins that plate. Trials a1 and a2 took both blocks to global routing with the diodes, with no overflow, no setup miss on the routing estimate (worst +0.22 and +0.18 ns) and no antenna violation left by the flow's own check; an SRAM input's nearest diode lay 22.0 and 22.9 um from its pin on average and 38.6 and 56.8 um at most (run record "Antenna diodes at the SRAMs"). Not done yet: detailed routing with the diodes, the four layouts rebuilt with the diodes, their sign-off with the stricter check, the record and the release bars, and the hand-off views. Until then the delivered layouts are run release-10's, without the diodes.
+Open, antennas at the SRAMs: the process rule counts a driver or diode only from the metal layer that joins it, and neither the flow's antenna check, which does not see the metal and gates inside a macro, nor the kit's antenna deck in sign-off, which counts a diode joined through any layer, reads it so. Under that reading, on the kit's deck with the macros' metal and gates, `vdll12`'s layout as built from commit e321056 (equal to run release-10's) breaks the rule at `u_gain0_ram` pin `A_BIST_ADDR[7]` (net `net18415`): a ratio of 243 on Metal4 against 200. The stricter check was not run on run release-10's layouts in this checkout, so other nets at the SRAMs may break it too, in both blocks. The flow now fixes an `sg13g2_antennanp` beside each SRAM input and puts one beside each gate that an SRAM output drives before global routing, and the ECO stages add one for a pin or load moved to a new net (specification, Antenna diodes at the SRAMs). `scripts/check_antenna_strict.sh` runs the stricter reading on each GDS among `make signoff`'s own checks and fails on any gate that breaks the rule; its test (`scripts/tests`) shows it failing on a gate on a large Metal1 plate and passing once a diode joins that plate. Trials a1 and a2 took both blocks to global routing with the diodes, with no overflow, no setup miss on the routing estimate (worst +0.22 and +0.18 ns) and no antenna violation left by the flow's own check; an SRAM input's nearest diode lay 22.0 and 22.9 um from its pin on average and 38.6 and 56.8 um at most (run record "Antenna diodes at the SRAMs"). Trial a2 then routed the derivative in detail with 0 violations and 0 antenna violations after the flow's repair round. Not done yet: the four layouts rebuilt with the diodes, their sign-off with the stricter check, the record and the release bars, and the hand-off views. Until then the delivered layouts are run release-10's, without the diodes.
 
 Open, reset assertion: the own check times the assertion into the SRAM pins and the bus slave's data inputs only. Assertion into core registers that are in reset themselves is not timed, and the derivative's repair sets those paths false. Release 1.3's layout keeps its miss of -0.221 ns into `irq`, reported and not judged, since it is now only the ECO's start.
 
